@@ -1,0 +1,168 @@
+Bowerbird-CVB design review
+===========================
+
+The plan was reviewed against the requirements before design work began.
+Each row below is a fault that was shown with a concrete case, the fix taken
+into the specification, and the test or run that covers it. Rows D1 to D2
+come from a second reading of the plan, and rows S1 to S2 were found while the
+specification was written. A row's status names the run that last showed the
+outcome.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A configuration packet parsed while the previous strip runs is applied
+       one strip early, and two packets within one strip time lose the first
+       strip's width for the reader.
+     - high
+     - A pending configuration is copied into the left half's set at the left
+       header, so each strip carries its own set. Configuration packets are
+       never held. Tiles and writer take the set in the strip's first step,
+       and the writer keeps a record per cost half.
+     - bench run ``config``
+     - not yet run
+   * - R2
+     - A one-cycle reset during a long stall misses clock-gated registers, and
+       held words land in the first strip after the reset.
+     - high
+     - Every clock-gate enable includes the level's reset copy, and ``stall``
+       is low while the writer is in reset.
+     - bench run ``reset_stall``
+     - not yet run
+   * - R3
+     - At ``UNITS = 20`` a strip of 80 disparities does not fit a 32 KB half,
+       five words a step need ten banks under the plan's bank map, and at
+       ``UNITS = 12`` a 16-disparity word spans two tiles.
+     - high
+     - The writer packs the tiles' costs into 16-disparity words. The bank is
+       ``(B * column + block) mod 8`` and the address
+       ``{group, floor((B * column + block) / 8)}``, which is the plan's map at
+       16 and fits every value. The widest strip is 64 at 12 and 16 and 51 at
+       20.
+     - elaboration and a short run at 12 and 20 (project script
+       ``scripts/units_check.sh``), sign-off bench at 16
+     - not yet run
+   * - R4
+     - At a large offset a right segment overwrites the ring slot that the
+       running strip still reads, and a row change does the same.
+     - medium
+     - The ring is addressed by a running pixel count. A right pixel is
+       written only into a slot that no live strip needs, and ``feat_ready``
+       holds it otherwise. The offset is limited to ``257 - D``.
+     - bench run ``offset``
+     - not yet run
+   * - R5
+     - A narrow strip reads and writes one single-port line SRAM in the same
+       cycle.
+     - medium
+     - Reads only in the first cycle of a step that is not held, writes only
+       in a cycle without a read of that SRAM. An RTL assertion checks it.
+     - bench run ``narrow`` with the RTL assertion
+     - not yet run
+   * - R6
+     - ``feat_ready`` and ``cost_valid`` from registers reset by the level's
+       copy still accept or offer a beat in the first cycle of reset.
+     - medium
+     - ``feat_ready`` is gated by the top's reset copy and ``cost_valid`` by
+       the writer's. The outcome of a beat in each cycle around a reset is
+       stated in the interface manual.
+     - bench run ``reset``
+     - not yet run
+   * - R7
+     - The top's 1.5% share of IR drop cannot close over the line SRAMs, and
+       the top grid never reached their M4 supply pins.
+     - high
+     - 2.0% to the top and 0.5% to each partition. Bumps 50 um apart per rail
+       as the top's sources, and an M5 to M7 grid over the line SRAMs.
+     - sign-off ``ir`` at every level
+     - not yet run
+   * - R8
+     - The clock pin and half the scan outputs sat on the south edge under
+       the writer, where the top has no rows.
+     - medium
+     - Every south port lies under the west region and the tile column.
+     - project floorplan check (pin sides)
+     - not yet run
+   * - R9
+     - Port budgets from the floorplan miss the OCV on the clock path that the
+       two levels do not share, about 30 ps against a window of 25 ps.
+     - medium
+     - Budgets come from the top's timing after its clock tree, with one trunk
+       to the tile column.
+     - project budget correlation on the flat routed design
+     - not yet run
+   * - R10
+     - Port registers behind step clock gates spread the clock arrival beyond
+       the 44 ps window of the port registers.
+     - medium
+     - Every register on a port path sits at the edge and is clocked without a
+       gate. The writer's output is registered at the east edge and
+       ``cost_ready`` reaches only register enables.
+     - sign-off ``clocks`` at every level
+     - not yet run
+   * - R11
+     - Disparity-major at single-disparity granularity needs 32 word reads a
+       beat or a transpose store larger than the cost memory.
+     - decision
+     - Disparity-major at word granularity, with the byte order given exactly
+       in the interface manual.
+     - every bench run checks the order
+     - not yet run
+   * - R12
+     - The plan's outlines assume 0.10 um2 a cell, which leaves too little
+       once scan flip-flops are counted.
+     - low
+     - Outlines are set from the first full-size synthesis with scan
+       flip-flops counted.
+     - trial synthesis record
+     - not yet run
+   * - D1
+     - At strip width 16 and offset 0 the segment-addressed ring holds only 64
+       pixels while strip ``k`` needs 79, so segment ``k`` overwrites
+       segment ``k - 4`` before strip ``k`` runs. Width 32 fails the same way
+       from offset 34.
+     - high
+     - The ring is addressed by pixel (running count modulo 256), and the
+       write rule protects every live strip, the loaded one as well as the
+       running one.
+     - bench run ``narrow``
+     - not yet run
+   * - D2
+     - With slow ``cost_ready`` four strips are live. The writer switched to
+       strip ``k + 2``'s width while the reader was still sending strip ``k``
+       from the same half, and three quarters of that strip was lost.
+     - high
+     - The writer keeps its configuration sets apart from the reader's two
+       records, and copies a set into a record only when that half's new
+       strip has been written completely, which needs the old one read out.
+     - bench run ``slow_reader``
+     - not yet run
+   * - S1
+     - A configuration packet held while both sets are in use (the plan's R1
+       fix) makes configuration wait on the correlation for no gain, and the
+       left header is the point where a set is known to be free.
+     - low
+     - The pending configuration is copied at the left header, and
+       configuration packets are never held.
+     - bench run ``config``
+     - not yet run
+   * - S2
+     - The latency from left line read to bank write is internal, and the
+       sign-off bench may not look inside the design.
+     - low
+     - The interface manual states the fixed start and reader delays, so the
+       bench derives the latency from the first beat of a strip that starts
+       with the block idle.
+     - bench run ``workload`` (``FIGURE latency_cycles``)
+     - not yet run
