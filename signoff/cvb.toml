@@ -1,0 +1,55 @@
+include = "signoff/cvb.limits.toml"
+design = "designs/cvb.json"
+
+[files]
+synth = "build/synth/cvb/cvb.v"
+def = "build/flow/cvb/final.def"
+gds = "build/flow/cvb/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "cvb_tile"
+lef = "build/flow/cvb_tile/cvb_tile.lef"
+gds = "build/flow/cvb_tile/final.gds"
+lib = { slow = "build/flow/cvb_tile/cvb_tile_slow.lib", typical = "build/flow/cvb_tile/cvb_tile_typical.lib", fast = "build/flow/cvb_tile/cvb_tile_fast.lib" }
+
+[[macro]]
+name = "cvb_writer"
+lef = "build/flow/cvb_writer/cvb_writer.lef"
+gds = "build/flow/cvb_writer/final.gds"
+lib = { slow = "build/flow/cvb_writer/cvb_writer_slow.lib", typical = "build/flow/cvb_writer/cvb_writer_typical.lib", fast = "build/flow/cvb_writer/cvb_writer_fast.lib" }
+
+# budgets of the ports that the locked limits leave open
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cvb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cvb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"

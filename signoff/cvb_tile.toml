@@ -1,0 +1,65 @@
+include = "signoff/cvb_tile.limits.toml"
+design = "designs/cvb_tile.json"
+
+[files]
+synth = "build/synth/cvb_tile/cvb_tile.v"
+def = "build/flow/cvb_tile/final.def"
+gds = "build/flow/cvb_tile/final.gds"
+
+# port budgets, as derived in the constraints
+[[timing.port]]
+name = ["left_*"]
+input_ns = [0.0, 0.16]
+
+[[timing.port]]
+name = ["config_*", "rst_n", "scan_en"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["right_in*"]
+input_ns = [0.0, 0.24]
+
+[[timing.port]]
+name = ["right_out*"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["stall"]
+input_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = ["word_*"]
+output_ns = [0.0, 0.09]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5645]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.12]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.09]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cvb_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cvb_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"

@@ -1,0 +1,65 @@
+include = "signoff/cvb_writer.limits.toml"
+design = "designs/cvb_writer.json"
+
+[files]
+synth = "build/synth/cvb_writer/cvb_writer.v"
+def = "build/flow/cvb_writer/final.def"
+gds = "build/flow/cvb_writer/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# port budgets, as derived in the constraints
+[[timing.port]]
+name = ["word*"]
+input_ns = [0.0, 0.13]
+
+[[timing.port]]
+name = ["config_*", "rst_n", "scan_en"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["stall"]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["cost_ready"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["cost_*"]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5645]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.12]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cvb_writer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cvb_writer_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
