@@ -26,7 +26,7 @@ lef = "build/flow/cvb_writer/cvb_writer.lef"
 gds = "build/flow/cvb_writer/final.gds"
 lib = { slow = "build/flow/cvb_writer/cvb_writer_slow.lib", typical = "build/flow/cvb_writer/cvb_writer_typical.lib", fast = "build/flow/cvb_writer/cvb_writer_fast.lib" }
 
-# budgets of the ports that the locked limits leave open
+# budgets of the ports and modes that the locked limits leave open
 [[timing.port]]
 name = ["rst_n", "scan_en", "scan_in*"]
 input_ns = [0.0, 0.36]
@@ -34,6 +34,18 @@ input_ns = [0.0, 0.36]
 [[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["feat_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["cost_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = ["*"]
