@@ -14,13 +14,13 @@ SYNTH_LIBS := $(foreach vt,LVT RVT, \
 
 # synthesis
 define synth_rule
-$(SYNTH_DIR)/$(1)/$(1).v: tools/synth.tcl constraints/$(1)_func.sdc constraints/$(1)_ports.sdc $(RTL)
+$(SYNTH_DIR)/$(1)/$(1).v: tools/synth.tcl constraints/$(1)_func.sdc constraints/$(1)_ports.sdc designs/$(1).json $(call rtl_files,$(1))
 	rm -rf $(SYNTH_DIR)/$(1)
 	mkdir -p $(SYNTH_DIR)/$(1)
 	cp constraints/$(1)_func.sdc $(SYNTH_DIR)/$(1)/$(1).sdc
 	cp constraints/$(1)_ports.sdc $(SYNTH_DIR)/$(1)/
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(TOOL_THREADS) \
-	gatesyn tools/synth.tcl $(1) $(SYNTH_DIR)/$(1)/$(1).sdc $(SYNTH_DIR)/$(1) $(RTL) \
+	gatesyn tools/synth.tcl $(1) $(SYNTH_DIR)/$(1)/$(1).sdc $(SYNTH_DIR)/$(1) $(call rtl_files,$(1)) \
 		> $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
 	grep -E 'FLOW-04[012]|PROOF-001' $(SYNTH_DIR)/$(1)/synth.log
 endef
@@ -40,7 +40,7 @@ $(EQUIV_DIR)/$(1)/report.json: $(SYNTH_DIR)/$(1)/$(1).v tools/equiv.yaml
 	mkdir -p $(EQUIV_DIR)/$(1)/in
 	gatesyn ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(TOOL_THREADS) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/$(1)/in/ref.findings \
-		-o $(EQUIV_DIR)/$(1)/in/ref.v $(RTL) > $(EQUIV_DIR)/$(1)/ref.log 2>&1
+		-o $(EQUIV_DIR)/$(1)/in/ref.v $(call rtl_files,$(1)) > $(EQUIV_DIR)/$(1)/ref.log 2>&1
 	sed -e 's/\bscan_out, //' -e 's/^\( *\)output \(.*\) scan_out;/\1wire \2 scan_out;/' \
 		$(SYNTH_DIR)/$(1)/$(1).v > $(EQUIV_DIR)/$(1)/in/net.v
 	cp -r $(SYNTH_DIR)/$(1)/stages $(EQUIV_DIR)/$(1)/in/stages
