@@ -1,7 +1,8 @@
 LEVELS := cvb_tile cvb_writer cvb
 PARTITIONS := cvb_tile cvb_writer
 
-RTL := rtl/cvb_pkg.sv $(filter-out rtl/cvb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# each level's RTL, as its sign-off design file lists it
+rtl_files = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' < designs/$(1).json)
 
 SYNTH_DIR := build/synth
 EQUIV_DIR := build/equiv
