@@ -315,13 +315,14 @@ module cvb_tile
 
     cvb_tile_unit u_unit (
       .clk          (clk),
+      .reset_n      (reset_n),
       .scan_en      (scan_en),
       .operand_open (operand_open),
       .product_open (product_open),
       .sum_open     (sum_open),
       .scaled_open  (scaled_open),
       .cost_open    (cost_open),
-      .second_pair  (load_product_high),
+      .first_pair   (load_product_low),
       .left_slice   (slice_in),
       .right_slice  (right),
       .scale        (scale),

@@ -1,12 +1,13 @@
 module cvb_tile_unit (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        scan_en,
   input  logic        operand_open,
   input  logic        product_open,
   input  logic        sum_open,
   input  logic        scaled_open,
   input  logic        cost_open,
-  input  logic        second_pair,
+  input  logic        first_pair,
   input  logic [31:0] left_slice,
   input  logic [31:0] right_slice,
   input  logic [7:0]  scale,
@@ -68,11 +69,22 @@ module cvb_tile_unit (
   end
 
   // channel products
+  logic        second_pair;
   logic [15:0] left_pair;
   logic [15:0] right_pair;
   logic signed [15:0] product_even;
   logic signed [15:0] product_odd;
   logic signed [16:0] pair_sum;
+
+  // each unit keeps its own pair select so that one tile-wide select does
+  // not fan out ahead of every multiplier
+  always_ff @(posedge product_clk) begin
+    if (!reset_n) begin
+      second_pair <= 1'b0;
+    end else begin
+      second_pair <= first_pair;
+    end
+  end
 
   assign left_pair = second_pair ? left_operand[31:16] : left_operand[15:0];
   assign right_pair = second_pair ? right_slice[31:16] : right_slice[15:0];
