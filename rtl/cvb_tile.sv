@@ -175,7 +175,6 @@ module cvb_tile
   logic shift_open;
   logic operand_open;
   logic product_low_open;
-  logic product_high_open;
   logic product_open;
   logic sum_open;
   logic scaled_open;
@@ -187,47 +186,29 @@ module cvb_tile
   assign shift_open = reset_active || shift_enable;
   assign operand_open = reset_active || (compute_in && !hold);
   assign product_low_open = reset_active || (load_product_low && !hold);
-  assign product_high_open = reset_active || (load_product_high && !hold);
   assign product_open = reset_active || ((load_product_low || load_product_high) && !hold);
   assign sum_open = reset_active || (load_sum && !hold);
   assign scaled_open = reset_active || (load_scaled && !hold);
   assign cost_open = reset_active || (load_cost && !hold);
 
   // tag stages
-  logic  operand_tags_clk;
-  logic  product_low_tags_clk;
-  logic  product_high_tags_clk;
+  // Tags and the step's scale and shift move every other stage. A register
+  // that loads once per step holds for at least two cycles, because steps are
+  // at least two cycles apart, so the next stage still finds the step there.
+  logic  product_tags_clk;
   logic  sum_tags_clk;
-  logic  scaled_tags_clk;
   logic  cost_tags_clk;
-  tags_t operand_tags;
-  tags_t product_low_tags;
-  tags_t product_high_tags;
+  tags_t product_tags;
   tags_t sum_tags;
-  tags_t scaled_tags;
   tags_t cost_tags;
   logic  [7:0] scale;
   logic  [4:0] shift;
 
-  cvb_clock_gate u_operand_tags_gate (
-    .clk         (clk),
-    .enable      (operand_open),
-    .test_enable (scan_en),
-    .gated_clk   (operand_tags_clk)
-  );
-
-  cvb_clock_gate u_product_low_tags_gate (
+  cvb_clock_gate u_product_tags_gate (
     .clk         (clk),
     .enable      (product_low_open),
     .test_enable (scan_en),
-    .gated_clk   (product_low_tags_clk)
-  );
-
-  cvb_clock_gate u_product_high_tags_gate (
-    .clk         (clk),
-    .enable      (product_high_open),
-    .test_enable (scan_en),
-    .gated_clk   (product_high_tags_clk)
+    .gated_clk   (product_tags_clk)
   );
 
   cvb_clock_gate u_sum_tags_gate (
@@ -237,13 +218,6 @@ module cvb_tile
     .gated_clk   (sum_tags_clk)
   );
 
-  cvb_clock_gate u_scaled_tags_gate (
-    .clk         (clk),
-    .enable      (scaled_open),
-    .test_enable (scan_en),
-    .gated_clk   (scaled_tags_clk)
-  );
-
   cvb_clock_gate u_cost_tags_gate (
     .clk         (clk),
     .enable      (cost_open),
@@ -251,31 +225,18 @@ module cvb_tile
     .gated_clk   (cost_tags_clk)
   );
 
-  always_ff @(posedge operand_tags_clk) begin
-    operand_tags <= tags_in;
+  always_ff @(posedge product_tags_clk) begin
+    product_tags <= tags_in;
   end
 
-  always_ff @(posedge product_low_tags_clk) begin
-    product_low_tags <= operand_tags;
-  end
-
-  always_ff @(posedge product_high_tags_clk) begin
-    product_high_tags <= product_low_tags;
-  end
-
-  // scale and shift of the step's set, one stage ahead of their use
   always_ff @(posedge sum_tags_clk) begin
-    sum_tags <= product_high_tags;
-    scale <= product_high_tags.strip ? g_set[1].scale : g_set[0].scale;
-  end
-
-  always_ff @(posedge scaled_tags_clk) begin
-    scaled_tags <= sum_tags;
-    shift <= sum_tags.strip ? g_set[1].shift : g_set[0].shift;
+    sum_tags <= product_tags;
+    scale <= product_tags.strip ? g_set[1].scale : g_set[0].scale;
+    shift <= product_tags.strip ? g_set[1].shift : g_set[0].shift;
   end
 
   always_ff @(posedge cost_tags_clk) begin
-    cost_tags <= scaled_tags;
+    cost_tags <= sum_tags;
   end
 
   // disparity units and right chain
