@@ -112,8 +112,8 @@ package cvb_model_pkg;
 
       // header
       if (remaining == 0) begin
-        packet_type = beat[7:0];
-        remaining = beat[31:16];
+        packet_type = int'(beat[7:0]);
+        remaining = int'(beat[31:16]);
         payload_index = 0;
         if (packet_type == 2) begin
           strip = new();
@@ -139,10 +139,10 @@ package cvb_model_pkg;
       case (packet_type)
         1: begin
           if (payload_index == 0) begin
-            scale = beat[7:0];
-            shift = beat[12:8];
-            width = limit_width(beat[22:16]);
-            offset = limit_offset(beat[31:24]);
+            scale = int'(beat[7:0]);
+            shift = int'(beat[12:8]);
+            width = limit_width(int'(beat[22:16]));
+            offset = limit_offset(int'(beat[31:24]));
           end
         end
         2, 3: begin
