@@ -259,20 +259,27 @@ entered tile 0 ``d`` steps earlier. Steps are at least 2 cycles apart. Fill
 steps carry ``left_valid = 0`` and still shift the right chain. They give no
 word.
 
+Steps are at least two cycles apart, counting only cycles that are not held,
+and an RTL assertion in the tile checks it.
+
 Hold. ``stall`` is registered at the tile's edge. In every cycle in which that
 register is high, every register of the tile except the edge registers of
-``stall``, ``config_*`` and ``rst_n`` keeps its value, and ``word_valid`` is
-low. The top holds in exactly the same cycles, so the step seen on ``left_*``
-is not lost. The hold begins two cycles after ``stall`` rises at the writer.
+``stall``, ``config_*`` and ``rst_n`` keeps its value. The top holds in
+exactly the same cycles, so the step seen on ``left_*`` is not lost. The hold
+begins two cycles after ``stall`` rises at the writer. ``word_valid`` is high
+in the cycle after the word register loads, which can be the first held
+cycle, and never in a later one, so each word is offered exactly once.
 
 Configuration. When ``config_valid`` is high the tile stores
-``config_scale`` and ``config_shift`` as set ``config_set``. The store is not
-held by ``stall``. A word takes the scale and shift of set ``left_strip`` of
-its step. The top writes a set in the first step of the strip that uses it.
+``config_scale`` and ``config_shift`` as set ``config_set``, two cycles later.
+The store is not held by ``stall``. A word takes the scale and shift of set
+``left_strip`` of its step. The top writes a set in the first step of the
+strip that uses it, ``D - 1`` steps ahead of the strip's first word.
 
 Reset. The pin register of ``rst_n`` is the tile's reset copy. While it is
 low every clock gate is open, every register with a reset value takes it, and
-``word_valid`` is low.
+``word_valid`` is low. The right chain has no reset value, so ``right_out`` is
+unknown after a reset until fill steps have shifted the chain.
 
 Cost-volume writer ``cvb_writer``
 ---------------------------------

@@ -1,5 +1,8 @@
 package cvb_pkg;
 
+  // each unit uses only some of these constants
+  /* verilator lint_off UNUSEDPARAM */
+
   // disparity units per tile: 12, 16 or 20
   localparam int UNITS = 16;
 
@@ -13,5 +16,7 @@ package cvb_pkg;
   localparam int OFFSET_MAX = 257 - DISPARITIES;
 
   localparam int SCAN_CHAINS = 16;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
