@@ -11,6 +11,7 @@
     "rtl/cvb_writer_bank.sv",
     "rtl/cvb_writer_control.sv",
     "rtl/cvb_writer_reader.sv",
+    "rtl/cvb_writer_output.sv",
     "rtl/cvb_writer.sv",
     "rtl/cvb_sram_line.sv",
     "rtl/cvb_line_memory.sv",

@@ -9,6 +9,7 @@
     "rtl/cvb_writer_bank.sv",
     "rtl/cvb_writer_control.sv",
     "rtl/cvb_writer_reader.sv",
+    "rtl/cvb_writer_output.sv",
     "rtl/cvb_writer.sv"
   ],
   "inc": [],
