@@ -43,7 +43,16 @@
     "data": [],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=reset +seed=1",
+      "+test=stall_reset +seed=1",
+      "+test=config +seed=1",
+      "+test=offset +seed=1",
+      "+test=narrow +seed=1",
+      "+test=slow_reader +seed=1",
+      "+test=malformed +seed=1",
+      "+test=odd +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
