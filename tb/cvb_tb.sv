@@ -639,6 +639,29 @@ module cvb_tb;
     run_stream(8 * strip_time(64));
   endtask
 
+  task automatic test_random();
+    int columns;
+    int width;
+    int offset;
+
+    new_stream();
+    gap_percent = random_range(0, 30);
+    ready_percent = random_range(50, 100);
+    columns = 0;
+    for (int k = 0; k < 5; k++) begin
+      width = random_range(1, WIDTH_MAX);
+      offset = chance(25) ? random_range(OFFSET_MAX - 20, 255) : random_range(0, 64);
+      if (chance(30))
+        add_config(random_range(0, 255), random_range(0, 31), random_range(0, 127), random_range(0, 255));
+      add_config(random_range(1, 255), random_range(6, 14), width, offset);
+      add_strip(columns == 0 || columns > 200, width);
+      columns = (columns > 200) ? width : columns + width;
+    end
+    start_model();
+    ready_low = random_range(0, 2500);
+    run_stream(10 * strip_time(WIDTH_MAX));
+  endtask
+
   initial begin
     string test;
     int seed;
@@ -668,6 +691,7 @@ module cvb_tb;
       "slow_reader": test_slow_reader();
       "malformed": test_malformed();
       "odd": test_odd();
+      "random": test_random();
       default: fail({"unknown test ", test});
     endcase
     finish_bench();
