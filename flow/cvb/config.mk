@@ -1,0 +1,48 @@
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LEVEL_DIR)/../common.mk
+
+export DESIGN_NAME = cvb
+
+# Partition views come from their own folder. A view that is missing is left
+# out, so the floorplan can start before the partitions' timing exists.
+PARTITION_VIEWS ?= $(LEVEL_DIR)/../../build/flow/abstract
+partition_views = $(wildcard $(foreach level,cvb_tile cvb_writer,$(PARTITION_VIEWS)/$(level)/$(level)$(1)))
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(call partition_views,.lef)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(call partition_views,_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(call partition_views,_fast.lib)
+
+# floorplan
+export TOP_MARGIN = 0.54
+export SRAM_CHANNEL = 18
+export LAUNCH_STRIP = 14
+export WRITER_CHANNEL = 3
+export EAST_STRIP = 14
+export TILE_CHANNEL_MIN = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export MAX_ROUTING_LAYER = M7
+
+# partitions and line SRAMs
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = 1.08 0.54
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_tapcell.tcl
+export ROW_MIN_WIDTH = 2
+
+# grid
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export M7_STRAP_PITCH = 10.8
+export MESH_WIDTH = 1.6
+export MESH_PITCH = 10.8
+export V6_CUT_PITCH = 0.078
+export V8_CUT_PITCH = 0.114
+export SRAM_STRAP_PITCH = 2.4
+
+# bumps
+export BUMP_PITCH = 50
+export BUMP_SIZE = 16
+
+# placement
+export POST_GLOBAL_PLACE_TCL =

@@ -1,0 +1,13 @@
+set corner $::env(ABSTRACT_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_DATABASE)
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib

@@ -1,0 +1,46 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails of the top rows, straps up to the M8 and M9 mesh
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) \
+  -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_PITCH) \
+  -offset 0.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(M7_STRAP_PITCH) \
+  -offset [expr { $::env(M7_STRAP_PITCH) / 4.0 }]
+add_pdn_stripe -grid top -layer M8 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) \
+  -offset [expr { $::env(MESH_PITCH) / 4.0 }]
+add_pdn_stripe -grid top -layer M9 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) \
+  -offset [expr { $::env(MESH_PITCH) / 4.0 }]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default V6 and V8 arrays break the cut spacing rules, so both get a
+# wider cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $::env(V6_CUT_PITCH)
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $::env(V8_CUT_PITCH)
+
+# partitions: their M6 supply pins up to the top's M7 straps
+define_pdn_grid -name partitions -macro -cells {cvb_tile cvb_writer} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::env(V6_CUT_PITCH)
+
+# Line SRAMs: their M4 supply bars up to the top's M5 straps. The grid keeps
+# one row less clear than the rows do, so the rails beside the stack still
+# meet the core straps.
+set block [ord::get_db_block]
+set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) \
+  / [$block getDbUnitsPerMicron] }]
+define_pdn_grid -name line_srams -macro -cells fakeram7_64x256 -voltage_domains CORE \
+  -halo [list $::env(MACRO_ROWS_HALO_X) [expr { $::env(MACRO_ROWS_HALO_Y) - $row_height }]]
+add_pdn_stripe -grid line_srams -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $::env(SRAM_STRAP_PITCH) -offset 1.0
+add_pdn_connect -grid line_srams -layers {M4 M5}
+add_pdn_connect -grid line_srams -layers {M5 M6}
