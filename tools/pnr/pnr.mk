@@ -1,0 +1,2 @@
+# the layout flow runs on laypnr, which takes openroad's command line
+OPENROAD_EXE ?= $(shell command -v laypnr)
