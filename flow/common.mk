@@ -1,0 +1,33 @@
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/scripts)
+
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT
+export SYNTH_NETLIST_FILES = $(SYNTH_HOME)/$(DESIGN_NAME)/$(DESIGN_NAME).v
+export SDC_FILE = $(SYNTH_HOME)/$(DESIGN_NAME)/$(DESIGN_NAME).sdc
+
+# slow corner for setup, fast for hold
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PARTITION_MARGIN = 0.54
+export REPAIR_ALLOWANCE = 5
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# taps and grid
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export STRAP_PITCH = 5.4
+
+# placement and scan
+export PLACE_DENSITY_LB_ADDON = 0.2
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R

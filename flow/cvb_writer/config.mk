@@ -1,0 +1,19 @@
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LEVEL_DIR)/../common.mk
+
+export DESIGN_NAME = cvb_writer
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan, full height of the top's die
+export PARTITION_UTILIZATION = 52
+export PARTITION_DIE_HEIGHT = 210
+
+# cost SRAMs
+export BANK_SRAM = fakeram_256x128
+export BANK_CHANNEL_SHARE = 60
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export SRAM_STRAP_PITCH = 2.4

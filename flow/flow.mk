@@ -1,0 +1,59 @@
+FLOW_LEVELS := cvb_tile cvb_writer
+FLOW_WORK := $(abspath build/flow)
+FLOW_THREADS := 4
+FLOW_SYNTH ?= $(abspath build/synth)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PICTURE_EXE ?= $(shell command -v openroad)
+
+-include tools/pnr/pnr.mk
+
+flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+flow_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/base
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(FLOW_WORK)/$(1) \
+	SYNTH_HOME=$(FLOW_SYNTH) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(2)
+
+# stages and the hooks that they run, so that a changed hook restarts its stage
+FLOW_STAGE_HOOKS := \
+	2_1_floorplan:outline,pins,scan_swap,scan_cells \
+	2_2_floorplan_macro:macros \
+	2_3_floorplan_tapcell:tapcell \
+	2_4_floorplan_pdn:pdn \
+	3_3_place_gp:scan_stitch
+
+# Synthesis outputs are given to the flow as already made. A new netlist
+# removes the flow's own database, which is otherwise never remade from it.
+define flow_place_rule
+.PHONY: place-$(1)
+place-$(1):
+	mkdir -p $(call flow_results,$(1))
+	cp -p $(FLOW_SYNTH)/$(1)/$(1)_ports.sdc $(call flow_results,$(1))/
+	cmp -s $(FLOW_SYNTH)/$(1)/$(1).v $(call flow_results,$(1))/1_2_yosys.v || { \
+		cp -p $(FLOW_SYNTH)/$(1)/$(1).v $(call flow_results,$(1))/1_2_yosys.v; \
+		cp -p $(FLOW_SYNTH)/$(1)/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc; \
+		rm -f $(call flow_results,$(1))/1_synth.odb; }
+	for entry in $(FLOW_STAGE_HOOKS); do \
+		odb=$(call flow_results,$(1))/$$$${entry%%:*}.odb; \
+		for hook in $$$$(echo $$$${entry#*:} | tr , ' '); do \
+			[ flow/scripts/$$$$hook.tcl -nt $$$$odb ] && rm -f $$$$odb; \
+		done; \
+	done; \
+	for settings in flow/common.mk flow/$(1)/config.mk; do \
+		[ $$$$settings -nt $(call flow_results,$(1))/2_1_floorplan.odb ] && \
+			rm -f $(call flow_results,$(1))/2_1_floorplan.odb; \
+	done; true
+	$(call flow_make,$(1),$(OPENROAD_EXE)) -o $(call flow_results,$(1))/1_2_yosys.v \
+		-o $(call flow_results,$(1))/1_2_yosys.sdc place
+	$(call flow_make,$(1),$(OPENROAD_EXE)) run CORNERS=slow RUN_LOG_NAME_STEM=3_place_slow \
+		RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl)
+	$(call flow_make,$(1),$(OPENROAD_EXE)) run CORNERS=fast RUN_LOG_NAME_STEM=3_place_fast \
+		RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl)
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1),$(FLOW_PICTURE_EXE)) run \
+		RUN_SCRIPT=$(abspath flow/scripts/picture.tcl) RUN_LOG_NAME_STEM=picture
+	mkdir -p runs/pictures
+	cp $(call flow_reports,$(1))/3_place.png runs/pictures/$(1)_place.png
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_place_rule,$(level))))
+
+.PHONY: place
+place: $(FLOW_LEVELS:%=place-%)
