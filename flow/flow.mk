@@ -57,3 +57,21 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_place_rule,$(level))))
 
 .PHONY: place
 place: $(FLOW_LEVELS:%=place-%)
+
+# floorplan and scan check of each placed partition, and of a bad layout that it must refuse
+FLOW_CHECK_LEFS := $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+	fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+
+.PHONY: check-floorplan $(FLOW_LEVELS:%=check-floorplan-%) check-floorplan-cases
+check-floorplan: $(FLOW_LEVELS:%=check-floorplan-%) check-floorplan-cases
+
+$(FLOW_LEVELS:%=check-floorplan-%): check-floorplan-%:
+	python3 scripts/check_floorplan.py $* flow/$*/config.mk \
+		$(call flow_results,$*)/3_place.def $(FLOW_CHECK_LEFS)
+
+check-floorplan-cases:
+	! python3 scripts/check_floorplan.py cvb_writer flow/cvb_writer/config.mk \
+		tests/cases/floorplan_writer_bad.def $(FLOW_CHECK_LEFS) > $(FLOW_WORK)/check_floorplan_bad.txt
+	grep -q 'is S, not R0' $(FLOW_WORK)/check_floorplan_bad.txt
+	grep -q 'word0_data\[0\] is on the east edge, not west' $(FLOW_WORK)/check_floorplan_bad.txt
+	@echo "the check refused tests/cases/floorplan_writer_bad.def"

@@ -30,8 +30,9 @@ proc is_port_buffer { inst } {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
-# past the port buffer, where there is one
-proc inner_input { net } {
+# Past the port buffer. An input that drove nothing had none, so it gets one
+# here and every scan port keeps a buffer.
+proc inner_input { net chain } {
   set loads [$net getITerms]
   if { [llength $loads] == 1 && [is_port_buffer [[lindex $loads 0] getInst]] } {
     set buffer_out [[[lindex $loads 0] getInst] findITerm Y]
@@ -39,7 +40,16 @@ proc inner_input { net } {
       return [$buffer_out getNet]
     }
   }
-  return $net
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER_CELL)] \
+    "scan_in_buffer_$chain"]
+  set inner [odb::dbNet_create $block "scan_in_inner_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
 
 # take away what drove a net that now has no loads, back to the tie cell
@@ -93,7 +103,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set last [expr { ($chain + 1) * $count / $chains - 1 }]
   set strip [lsort -integer -decreasing -index 2 [lrange $flops $first $last]]
 
-  set previous [inner_input [port_net "scan_in\[$chain\]"]]
+  set previous [inner_input [port_net "scan_in\[$chain\]"] $chain]
   foreach entry $strip {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
