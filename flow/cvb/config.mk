@@ -45,4 +45,4 @@ export BUMP_PITCH = 50
 export BUMP_SIZE = 16
 
 # placement
-export POST_GLOBAL_PLACE_TCL =
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan.tcl

@@ -63,5 +63,6 @@ place-cvb: floorplan-cvb
 		RUN_SCRIPT=$(abspath flow/scripts/top_report.tcl)
 	mkdir -p $(TOP_PICTURES)
 	QT_QPA_PLATFORM=offscreen $(top_make) OPENROAD_EXE=$(FLOW_PICTURE_EXE) run \
-		RUN_SCRIPT=$(abspath flow/scripts/picture.tcl) RUN_LOG_NAME_STEM=picture
-	cp $(TOP_REPORTS)/3_place.png $(TOP_PICTURES)/cvb_place.png
+		RUN_SCRIPT=$(abspath flow/scripts/top_picture.tcl) RUN_LOG_NAME_STEM=picture
+	cp $(TOP_REPORTS)/3_place_die.png $(TOP_PICTURES)/cvb_place_die.png
+	cp $(TOP_REPORTS)/3_place_west.png $(TOP_PICTURES)/cvb_place_west.png

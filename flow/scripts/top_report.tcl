@@ -1,0 +1,58 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+report_design_area
+write_def $::env(RESULTS_DIR)/3_place.def
+
+puts "placed timing at the slow corner"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+set report $::env(REPORTS_DIR)/3_place_top_paths.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+  -format full_clock_expanded > $report
+
+# worst setup path of each interface, in the log and in full in the report
+set missing 0
+proc interface_path { label args } {
+  global report missing
+  set paths [find_timing_paths -path_delay max {*}$args]
+  if { [llength $paths] == 0 } {
+    puts [format "%-34s no path" $label]
+    incr missing
+    return
+  }
+  set path [lindex $paths 0]
+  puts [format "%-34s slack %8.1f  from %s  to %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set file [open $report a]
+  puts $file "\n$label"
+  close $file
+  report_checks -path_delay max -fields {slew capacitance fanout} \
+    -format full_clock_expanded {*}$args >> $report
+}
+
+interface_path "feature inputs" -from [get_ports {feat_valid feat_data*}]
+interface_path "feat_ready" -to [get_ports feat_ready]
+interface_path "launch to tile left inputs" -to [get_pins {u_tile*/left_*}]
+interface_path "launch to tile 0 right input" -to [get_pins {u_tile0/right_in*}]
+interface_path "right hop, tile 0 to 1" -through [get_pins {u_tile0/right_out*}]
+interface_path "right hop, tile 1 to 2" -through [get_pins {u_tile1/right_out*}]
+interface_path "right hop, tile 2 to 3" -through [get_pins {u_tile2/right_out*}]
+interface_path "configuration to the partitions" -to [get_pins {u_tile*/config_* u_writer/config_*}]
+interface_path "stall, writer to the top" -through [get_pins u_writer/stall] \
+  -to [all_registers -data_pins]
+interface_path "stall, writer to the tiles" -through [get_pins u_writer/stall] \
+  -to [get_pins {u_tile*/stall}]
+interface_path "tile words to the writer" -to [get_pins {u_writer/word*}]
+interface_path "cost outputs" -to [get_ports {cost_valid cost_data* cost_first cost_last \
+  cost_width* cost_offset*}]
+interface_path "cost_ready" -from [get_ports cost_ready]
+interface_path "top registers" -from [all_registers -clock_pins] -to [all_registers -data_pins]
+
+if { $missing > 0 } {
+  utl::error FLW 991 "$missing interfaces have no timed path"
+}
