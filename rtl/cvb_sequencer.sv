@@ -248,18 +248,24 @@ module cvb_sequencer
 
   assign right_write_allowed = ~settling & (&slot_clear);
 
-  // next strip ready
-  logic        next_half;
-  logic        left_done;
-  logic        right_done;
-  logic        ready;
-  logic [10:0] remaining_sequence;
+  // next strip ready, formed for both halves ahead of the select to keep run_half off the subtraction
+  logic       next_half;
+  logic [1:0] half_ready;
+  logic       ready;
+
+  for (genvar h = 0; h < 2; h++) begin : g_ready
+    logic        left_done;
+    logic        right_done;
+    logic [10:0] remaining_sequence;
+
+    assign left_done = ~(holding_valid & holding_left & (holding_half == 1'(h)) & ~holding_write);
+    assign remaining_sequence = derived[h].last_sequence - right_written;
+    assign right_done = ~derived[h].need_right | remaining_sequence[10] | ((remaining_sequence == 11'd0) & holding_write & ~holding_left);
+    assign half_ready[h] = (state[h] == STATE_LOADED) & left_done & right_done;
+  end
 
   assign next_half = ~run_half;
-  assign left_done = ~(holding_valid & holding_left & (holding_half == next_half) & ~holding_write);
-  assign remaining_sequence = derived[next_half].last_sequence - right_written;
-  assign right_done = ~derived[next_half].need_right | remaining_sequence[10] | ((remaining_sequence == 11'd0) & holding_write & ~holding_left);
-  assign ready = ~settling & (state[next_half] == STATE_LOADED) & left_done & right_done;
+  assign ready = ~settling & half_ready[next_half];
 
   // step counters
   logic        first_step;
@@ -275,6 +281,7 @@ module cvb_sequencer
   logic [9:0]  run_first_column;
   logic        advance;
   logic        pass_end;
+  logic        step_clock;
 
   assign read_cycle = active & ~phase & ~held;
   assign advance = active & phase & ~held;
@@ -282,7 +289,14 @@ module cvb_sequencer
   assign last_step = pass_end & (group == 3'(GROUPS - 1));
   assign start = ~held & (~active | (phase & last_step)) & ready;
 
-  always_ff @(posedge clk) begin
+  cvb_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (~held | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
     if (!reset_n) begin
       active <= 1'b0;
       phase <= 1'b0;
