@@ -5,13 +5,19 @@ FLOW_SYNTH ?= $(abspath build/synth)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_PICTURE_EXE ?= $(shell command -v openroad)
 
+# The platform bars the scan flip-flops, which the scan swap puts in place of
+# every flop, so repair could never size one. Only its own list can replace
+# the platform's, from make's command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
+
 -include tools/pnr/pnr.mk
 
 flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 flow_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/base
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(FLOW_WORK)/$(1) \
-	SYNTH_HOME=$(FLOW_SYNTH) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(2)
+	SYNTH_HOME=$(FLOW_SYNTH) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(2) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # stages and the hooks that they run, so that a changed hook restarts its stage
 FLOW_STAGE_HOOKS := \
