@@ -65,7 +65,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/cvb/config.mk",
     "sdc": [
       "constraints/cvb_func.sdc"
     ]

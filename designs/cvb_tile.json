@@ -61,7 +61,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/cvb_tile/config.mk",
     "sdc": [
       "constraints/cvb_tile_func.sdc"
     ]

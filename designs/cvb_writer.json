@@ -63,7 +63,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/cvb_writer/config.mk",
     "sdc": [
       "constraints/cvb_writer_func.sdc"
     ]

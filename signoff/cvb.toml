@@ -3,8 +3,8 @@ design = "designs/cvb.json"
 
 [files]
 synth = "build/synth/cvb/cvb.v"
-def = "build/flow/cvb/final.def"
-gds = "build/flow/cvb/final.gds"
+def = "build/flow/cvb/results/asap7/cvb/base/6_final.def"
+gds = "build/flow/cvb/results/asap7/cvb/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -16,15 +16,15 @@ model = ["models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "cvb_tile"
-lef = "build/flow/cvb_tile/cvb_tile.lef"
-gds = "build/flow/cvb_tile/final.gds"
-lib = { slow = "build/flow/cvb_tile/cvb_tile_slow.lib", typical = "build/flow/cvb_tile/cvb_tile_typical.lib", fast = "build/flow/cvb_tile/cvb_tile_fast.lib" }
+lef = "build/flow/abstract/cvb_tile/cvb_tile.lef"
+gds = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.gds"
+lib = { slow = "build/flow/abstract/cvb_tile/cvb_tile_slow.lib", fast = "build/flow/abstract/cvb_tile/cvb_tile_fast.lib" }
 
 [[macro]]
 name = "cvb_writer"
-lef = "build/flow/cvb_writer/cvb_writer.lef"
-gds = "build/flow/cvb_writer/final.gds"
-lib = { slow = "build/flow/cvb_writer/cvb_writer_slow.lib", typical = "build/flow/cvb_writer/cvb_writer_typical.lib", fast = "build/flow/cvb_writer/cvb_writer_fast.lib" }
+lef = "build/flow/abstract/cvb_writer/cvb_writer.lef"
+gds = "build/flow/cvb_writer/results/asap7/cvb_writer/base/6_final.gds"
+lib = { slow = "build/flow/abstract/cvb_writer/cvb_writer_slow.lib", fast = "build/flow/abstract/cvb_writer/cvb_writer_fast.lib" }
 
 # budgets of the ports and modes that the locked limits leave open
 [[timing.port]]

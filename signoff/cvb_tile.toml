@@ -3,8 +3,8 @@ design = "designs/cvb_tile.json"
 
 [files]
 synth = "build/synth/cvb_tile/cvb_tile.v"
-def = "build/flow/cvb_tile/final.def"
-gds = "build/flow/cvb_tile/final.gds"
+def = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.def"
+gds = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.gds"
 
 # port budgets, as derived in the constraints
 [[timing.port]]

@@ -3,8 +3,8 @@ design = "designs/cvb_writer.json"
 
 [files]
 synth = "build/synth/cvb_writer/cvb_writer.v"
-def = "build/flow/cvb_writer/final.def"
-gds = "build/flow/cvb_writer/final.gds"
+def = "build/flow/cvb_writer/results/asap7/cvb_writer/base/6_final.def"
+gds = "build/flow/cvb_writer/results/asap7/cvb_writer/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
