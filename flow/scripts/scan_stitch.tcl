@@ -138,10 +138,22 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   release $tied
 
-  # lockup latch at the output port, on the clock of the last flop
+  # The lockup latch stands at the port, where its half cycle is not spent on
+  # wire, and a buffer beside the last flop keeps that wire off the flop,
+  # whose output may also be on a functional path.
+  set tail [lindex $strip end 0]
+  set tail_buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_PORT_BUFFER_CELL)] \
+    "scan_tail_buffer_$chain"]
+  set tail_net [odb::dbNet_create $block "scan_tail_$chain"]
+  [$tail_buffer findITerm A] connect $previous
+  [$tail_buffer findITerm Y] connect $tail_net
+  lassign [centre $tail] x y
+  $tail_buffer setLocation $x $y
+  $tail_buffer setPlacementStatus PLACED
+
   set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
-  [$latch findITerm D] connect $previous
-  [$latch findITerm CLK] connect [[[lindex $strip end 0] findITerm CLK] getNet]
+  [$latch findITerm D] connect $tail_net
+  [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
   [$latch findITerm Q] connect $out_net
   set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
   set x [expr { max([$core xMin], min([$core xMax] - [[$latch getMaster] getWidth], [$pin_box xMin])) }]
