@@ -16,10 +16,12 @@ abstract_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/cvb/config.mk) WORK_HOME=$(TOP_WORK) \
-	SYNTH_HOME=$(FLOW_SYNTH) NUM_CORES=$(FLOW_THREADS) PARTITION_VIEWS=$(ABSTRACT_WORK)
+	SYNTH_HOME=$(FLOW_SYNTH) NUM_CORES=$(FLOW_THREADS) PARTITION_VIEWS=$(ABSTRACT_WORK) \
+	$(if $(FLOW_DONT_USE),DONT_USE_CELLS='$(FLOW_DONT_USE)')
 
 # Partition views: the LEF from the newest database, and the timing views
-# only from a placed one, each corner in a session of its own. The driving
+# only from a placed one, each corner in a session of its own. Sign-off
+# reads the typical view as well as the slow and fast ones. The driving
 # cells of the partition's SDC name the slow library and would be counted
 # into every arc, so they are taken out.
 .PHONY: abstract $(PARTITIONS:%=abstract-%)
@@ -33,7 +35,7 @@ $(PARTITIONS:%=abstract-%): abstract-%:
 	$(call abstract_make,$*) RUN_SCRIPT=$(abspath flow/scripts/abstract_lef.tcl) RUN_LOG_NAME_STEM=abstract_lef
 	if [ -n "$(call placed_database,$*)" ]; then \
 		sed '/^set_driving_cell/d' $(basename $(call placed_database,$*)).sdc > $(ABSTRACT_WORK)/$*/$*.sdc && \
-		for corner in slow fast; do \
+		for corner in slow typical fast; do \
 			$(call abstract_make,$*) RUN_SCRIPT=$(abspath flow/scripts/abstract_timing.tcl) \
 				RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner \
 				ABSTRACT_SDC=$(ABSTRACT_WORK)/$*/$*.sdc || exit 1; \
@@ -53,6 +55,14 @@ floorplan-cvb:
 		-o $(TOP_RESULTS)/1_2_yosys.sdc floorplan
 	$(top_make) OPENROAD_EXE=$(OPENROAD_EXE) run RUN_SCRIPT=$(abspath flow/scripts/top_bumps.tcl) \
 		RUN_LOG_NAME_STEM=bumps BUMP_LIST=$(abspath flow/cvb/bumps.toml)
+
+# The bump list must be refused when a pad is too small to cover a strap.
+.PHONY: check-bumps-cvb
+check-bumps-cvb:
+	! $(top_make) OPENROAD_EXE=$(OPENROAD_EXE) run RUN_SCRIPT=$(abspath flow/scripts/top_bumps.tcl) \
+		RUN_LOG_NAME_STEM=bumps_refused BUMP_LIST=$(TOP_RESULTS)/bumps_refused.toml BUMP_SIZE=1
+	grep -q 'FLW-0972' $(TOP_WORK)/logs/asap7/cvb/base/bumps_refused.log
+	@echo "the bump list refused a pad of 1 um"
 
 # Placement of the top's own cells, slow-corner timing and a picture.
 place-cvb: floorplan-cvb

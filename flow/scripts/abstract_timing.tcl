@@ -1,5 +1,14 @@
+# the platform's typical libraries, beside the partition's own macros
 set corner $::env(ABSTRACT_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+if { $corner eq "typical" } {
+  set libs $::env(TC_NLDM_LIB_FILES)
+  if { [info exists ::env(ADDITIONAL_LIBS)] } {
+    lappend libs {*}$::env(ADDITIONAL_LIBS)
+  }
+} else {
+  set libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_DATABASE)

@@ -35,6 +35,9 @@ proc interface_path { label args } {
     -format full_clock_expanded {*}$args >> $report
 }
 
+# the top's own registers and SRAMs, without the partitions
+set own [get_cells -filter "is_macro == false" [all_registers -cells]]
+
 interface_path "feature inputs" -from [get_ports {feat_valid feat_data*}]
 interface_path "feat_ready" -to [get_ports feat_ready]
 interface_path "launch to tile left inputs" -to [get_pins {u_tile*/left_*}]
@@ -43,15 +46,18 @@ interface_path "right hop, tile 0 to 1" -through [get_pins {u_tile0/right_out*}]
 interface_path "right hop, tile 1 to 2" -through [get_pins {u_tile1/right_out*}]
 interface_path "right hop, tile 2 to 3" -through [get_pins {u_tile2/right_out*}]
 interface_path "configuration to the partitions" -to [get_pins {u_tile*/config_* u_writer/config_*}]
-interface_path "stall, writer to the top" -through [get_pins u_writer/stall] \
-  -to [all_registers -data_pins]
+interface_path "stall, writer to the top" -through [get_pins u_writer/stall] -to $own
 interface_path "stall, writer to the tiles" -through [get_pins u_writer/stall] \
   -to [get_pins {u_tile*/stall}]
 interface_path "tile words to the writer" -to [get_pins {u_writer/word*}]
 interface_path "cost outputs" -to [get_ports {cost_valid cost_data* cost_first cost_last \
   cost_width* cost_offset*}]
 interface_path "cost_ready" -from [get_ports cost_ready]
-interface_path "top registers" -from [all_registers -clock_pins] -to [all_registers -data_pins]
+interface_path "scan, top to tile 0" -to [get_pins {u_tile0/scan_in*}]
+interface_path "scan, tile to tile" -to [get_pins {u_tile1/scan_in* u_tile2/scan_in* u_tile3/scan_in*}]
+interface_path "scan, tile 3 to the writer" -to [get_pins {u_writer/scan_in*}]
+interface_path "scan outputs" -to [get_ports {scan_out*}]
+interface_path "top registers" -from $own -to $own
 
 if { $missing > 0 } {
   utl::error FLW 991 "$missing interfaces have no timed path"
