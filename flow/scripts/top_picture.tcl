@@ -24,4 +24,4 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set area [list 0 0 [expr { ($east + 5 * $units) / double($units) }] \
   [expr { [$die yMax] / double($units) }]]
-save_image -width 1200 -area $area {*}$hidden $::env(REPORTS_DIR)/3_place_west.png
+save_image -width 1000 -area $area {*}$hidden $::env(REPORTS_DIR)/3_place_west.png
