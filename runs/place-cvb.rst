@@ -19,8 +19,11 @@ driving cells. The flow ran at commit ``fd8db2a`` with four threads::
     make -f Makefile -f flow/cvb/cvb.mk FLOW_SYNTH=$PWD/build/flow/cvb/head/synth place-cvb
 
 The Makefile does not include ``flow/cvb/cvb.mk`` yet, hence the second
-``-f``. Timing is read after detailed placement at the slow corner, function
-mode, with ideal clocks and placement parasitics, before any timing repair.
+``-f``. The timing reports were then read again on the same database with
+the report script of this record's commit, which adds the fast corner and
+reads the project's SDC. Timing is read after detailed placement at the slow and fast corners,
+function mode, with ideal clocks and placement parasitics, before any timing
+repair.
 
 Floorplan
 ---------
@@ -100,8 +103,12 @@ Taps                                 4,720
 Cell area (no taps)                  1,257.1 um2
 WNS, slow corner                     -171.0 ps
 TNS, slow corner                     -2,329.8 ps
-Failing endpoints                    43
+Failing setup endpoints, slow        43
 Worst hold, slow corner              +28.2 ps
+WNS, fast corner                     +71.7 ps
+Worst hold, fast corner              -6.6 ps
+Hold TNS, fast corner                -127.0 ps
+Failing hold endpoints, fast         42
 ==================================== ==================
 
 Of the 9,440 cells, 3,684 are buffers from timing-driven global placement
@@ -182,6 +189,12 @@ slice register loads.
 The worst path of the synthesized netlist, ``u_parser.head`` to
 ``u_sequencer.next_sequence``, meets by 89.9 ps after placement.
 
+At the fast corner all 42 hold misses are write-data pins of the line SRAMs,
+which ask for 50 ps of hold. Each is driven from ``u_line_memory.holding_data``
+through one inverter, and the worst reaches 51.4 ps against 58 ps with ideal
+clocks. Hold repair after the clock tree has room for the buffers in the
+SRAM channel.
+
 Runs that changed the scripts
 -----------------------------
 
@@ -209,7 +222,7 @@ Not done or unchecked
 ---------------------
 
 No timing repair or clock tree ran, so the slacks above are for the placed
-netlist with ideal clocks. Hold was read at the slow corner only. The
+netlist with ideal clocks. The
 early sign-off run passed lock, placement (taps), exceptions, constrained and
 sdc with verdict SIGNOFF PARTIAL, but only from a copy of
 ``signoff/cvb.toml`` with the typical views added. The committed

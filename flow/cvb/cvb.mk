@@ -64,12 +64,14 @@ check-bumps-cvb:
 	grep -q 'FLW-0972' $(TOP_WORK)/logs/asap7/cvb/base/bumps_refused.log
 	@echo "the bump list refused a pad of 1 um"
 
-# Placement of the top's own cells, slow-corner timing and a picture.
+# Placement of the top's own cells, timing at both corners and pictures.
 place-cvb: floorplan-cvb
 	test -f $(ABSTRACT_WORK)/cvb_tile/cvb_tile_slow.lib -a -f $(ABSTRACT_WORK)/cvb_writer/cvb_writer_slow.lib
 	$(top_make) OPENROAD_EXE=$(OPENROAD_EXE) -o $(TOP_RESULTS)/1_2_yosys.v \
 		-o $(TOP_RESULTS)/1_2_yosys.sdc place
 	$(top_make) OPENROAD_EXE=$(OPENROAD_EXE) run CORNERS=slow RUN_LOG_NAME_STEM=3_place_slow \
+		RUN_SCRIPT=$(abspath flow/scripts/top_report.tcl)
+	$(top_make) OPENROAD_EXE=$(OPENROAD_EXE) run CORNERS=fast RUN_LOG_NAME_STEM=3_place_fast \
 		RUN_SCRIPT=$(abspath flow/scripts/top_report.tcl)
 	mkdir -p $(TOP_PICTURES)
 	QT_QPA_PLATFORM=offscreen $(top_make) OPENROAD_EXE=$(FLOW_PICTURE_EXE) run \

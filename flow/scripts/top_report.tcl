@@ -1,19 +1,25 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_place.odb 1_2_yosys.sdc
 estimate_parasitics -placement
 
-report_design_area
-write_def $::env(RESULTS_DIR)/3_place.def
+# design figures and the DEF that the pictures read
+set corner $::env(CORNERS)
+if { $corner eq "slow" } {
+  report_design_area
+  write_def $::env(RESULTS_DIR)/3_place.def
+}
 
-puts "placed timing at the slow corner"
+puts "placed timing at the $corner corner"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
 
-set report $::env(REPORTS_DIR)/3_place_top_paths.rpt
+set report $::env(REPORTS_DIR)/3_place_top_paths_$corner.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
   -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} \
+  -format full_clock_expanded >> $report
 
 # worst setup path of each interface, in the log and in full in the report
 set missing 0
