@@ -1,0 +1,90 @@
+module cvb_writer_output (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         beat_valid,
+  input  logic [255:0] beat_data,
+  input  logic         beat_first,
+  input  logic         beat_last,
+  input  logic [6:0]   beat_width,
+  input  logic [7:0]   beat_offset,
+  output logic         room,
+  output logic         cost_valid,
+  input  logic         cost_ready,
+  output logic [255:0] cost_data,
+  output logic         cost_first,
+  output logic         cost_last,
+  output logic [6:0]   cost_width,
+  output logic [7:0]   cost_offset
+);
+
+  localparam int BEAT_BITS = 256 + 1 + 1 + 7 + 8;
+
+  logic [BEAT_BITS-1:0]      arriving;
+  logic [BEAT_BITS-1:0]      output_beat;
+  logic                      output_valid;
+  logic [1:0][BEAT_BITS-1:0] skid;
+  logic [1:0]                skid_count;
+  logic                      skid_write;
+  logic                      skid_read;
+  logic                      output_load;
+  logic                      skid_push;
+  logic                      skid_pop;
+  logic                      skid_empty;
+
+  assign arriving = {beat_offset, beat_width, beat_last, beat_first, beat_data};
+  assign skid_empty = skid_count == 2'd0;
+
+  // a read in flight needs a free place whatever cost_ready does, so three places are kept
+  assign room = 3'(output_valid) + 3'(skid_count) + 3'(beat_valid) <= 3'd2;
+
+  // east edge registers
+  assign output_load = !output_valid || cost_ready;
+  assign skid_push = beat_valid && (!skid_empty || (output_valid && !cost_ready));
+  assign skid_pop = output_load && !skid_empty;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_valid <= 1'b0;
+    end else if (output_load) begin
+      output_valid <= !skid_empty || beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      output_beat <= skid_empty ? arriving : skid[skid_read];
+    end
+  end
+
+  // every beat is also copied into the free skid entry, so cost_ready stays off these enables
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    always_ff @(posedge clk) begin
+      if (beat_valid && skid_write == 1'(entry)) begin
+        skid[entry] <= arriving;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+    end else begin
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      skid_write <= skid_write ^ skid_push;
+      skid_read <= skid_read ^ skid_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(beat_valid && skid_count == 2'd2));
+    end
+  end
+
+  // cost_valid closes in the first cycle of reset
+  assign cost_valid = output_valid && reset_n;
+  assign {cost_offset, cost_width, cost_last, cost_first, cost_data} = output_beat;
+
+endmodule

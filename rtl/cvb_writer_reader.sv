@@ -1,0 +1,142 @@
+module cvb_writer_reader
+  import cvb_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            reset_n,
+  input  logic [1:0]                      full,
+  input  logic [1:0][6:0]                 record_width,
+  input  logic [1:0][7:0]                 record_offset,
+  input  logic                            room,
+  input  logic [BANKS-1:0][1:0][127:0]    read_data,
+  output logic [BANKS-1:0]                read_enable,
+  output logic                            read_half,
+  output logic [BANKS-1:0][7:0]           read_address,
+  output logic [1:0]                      release_half,
+  output logic                            beat_valid,
+  output logic [255:0]                    beat_data,
+  output logic                            beat_first,
+  output logic                            beat_last,
+  output logic [6:0]                      beat_width,
+  output logic [7:0]                      beat_offset
+);
+
+  localparam logic [7:0] STRIDE = 8'(BLOCKS);
+
+  logic [2:0]                 block;
+  logic [2:0]                 group;
+  logic [4:0]                 pair;
+  logic [7:0]                 lower;
+  logic [7:0]                 upper;
+  logic                       issue;
+  logic [6:0]                 width;
+  logic [4:0]                 last_pair;
+  logic                       pair_end;
+  logic                       group_end;
+  logic                       block_end;
+  logic                       first;
+  logic                       last;
+  logic                       upper_empty;
+  logic [BANKS-1:0][1:0]      lower_select;
+  logic [BANKS-1:0][1:0]      upper_select;
+  logic [BANKS-1:0][1:0]      lower_select_register;
+  logic [BANKS-1:0][1:0]      upper_select_register;
+  logic                       beat_half;
+
+  // read position
+  assign issue = full[read_half] && room;
+  assign width = record_width[read_half];
+  assign last_pair = 5'((width - 7'd1) >> 1);
+  assign pair_end = pair == last_pair;
+  assign group_end = group == 3'(GROUPS - 1);
+  assign block_end = block == 3'(BLOCKS - 1);
+  assign first = block == 3'd0 && group == 3'd0 && pair == 5'd0;
+  assign last = pair_end && group_end && block_end;
+  assign upper_empty = pair_end && width[0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_half <= 1'b0;
+      block <= 3'd0;
+      group <= 3'd0;
+      pair <= 5'd0;
+      lower <= 8'd0;
+      upper <= STRIDE;
+    end else if (issue) begin
+      if (!pair_end) begin
+        pair <= pair + 5'd1;
+        lower <= lower + 2 * STRIDE;
+        upper <= upper + 2 * STRIDE;
+      end else if (!group_end) begin
+        pair <= 5'd0;
+        group <= group + 3'd1;
+        lower <= 8'(block);
+        upper <= 8'(block) + STRIDE;
+      end else if (!block_end) begin
+        pair <= 5'd0;
+        group <= 3'd0;
+        block <= block + 3'd1;
+        lower <= 8'(block) + 8'd1;
+        upper <= 8'(block) + 8'd1 + STRIDE;
+      end else begin
+        pair <= 5'd0;
+        group <= 3'd0;
+        block <= 3'd0;
+        lower <= 8'd0;
+        upper <= STRIDE;
+        read_half <= !read_half;
+      end
+    end
+  end
+
+  assign release_half[0] = issue && last && !read_half;
+  assign release_half[1] = issue && last && read_half;
+
+  // the two words of a beat lie in different banks
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_enable[bank] = 1'b0;
+      read_address[bank] = {group, upper[7:3]};
+      if (lower[2:0] == 3'(bank)) begin
+        read_enable[bank] = issue;
+        read_address[bank] = {group, lower[7:3]};
+      end else if (upper[2:0] == 3'(bank)) begin
+        read_enable[bank] = issue && !upper_empty;
+      end
+      for (int half = 0; half < 2; half++) begin
+        lower_select[bank][half] = issue && lower[2:0] == 3'(bank) && read_half == 1'(half);
+        upper_select[bank][half] = issue && !upper_empty && upper[2:0] == 3'(bank) && read_half == 1'(half);
+      end
+    end
+  end
+
+  // read data stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lower_select_register <= lower_select;
+    upper_select_register <= upper_select;
+    beat_first <= first;
+    beat_last <= last;
+    beat_half <= read_half;
+  end
+
+  always_comb begin
+    beat_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        beat_data[127:0] = beat_data[127:0] | ({128{lower_select_register[bank][half]}} & read_data[bank][half]);
+        beat_data[255:128] = beat_data[255:128] | ({128{upper_select_register[bank][half]}} & read_data[bank][half]);
+      end
+    end
+  end
+
+  assign beat_width = record_width[beat_half];
+  assign beat_offset = record_offset[beat_half];
+
+endmodule
