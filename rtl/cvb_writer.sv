@@ -57,6 +57,7 @@ module cvb_writer
   logic [1:0]                    full;
   logic [1:0][6:0]               record_width;
   logic [1:0][7:0]               record_offset;
+  logic [1:0][4:0]               record_last_pair;
   logic [1:0]                    release_half;
   logic [BANKS-1:0][1:0]         holds;
   logic [BANKS-1:0][1:0]         holds_last;
@@ -128,43 +129,45 @@ module cvb_writer
   end
 
   cvb_writer_control u_control (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .scan_en       (scan_en),
-    .config_valid  (config_valid),
-    .config_set    (config_set),
-    .config_width  (config_width),
-    .config_offset (config_offset),
-    .step_valid    (step_valid),
-    .step_strip    (step_strip),
-    .step_last     (step_last),
-    .holds         (holds),
-    .holds_last    (holds_last),
-    .release_half  (release_half),
-    .full          (full),
-    .record_width  (record_width),
-    .record_offset (record_offset),
-    .stall         (stall)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .config_valid     (config_valid),
+    .config_set       (config_set),
+    .config_width     (config_width),
+    .config_offset    (config_offset),
+    .step_valid       (step_valid),
+    .step_strip       (step_strip),
+    .step_last        (step_last),
+    .holds            (holds),
+    .holds_last       (holds_last),
+    .release_half     (release_half),
+    .full             (full),
+    .record_width     (record_width),
+    .record_offset    (record_offset),
+    .record_last_pair (record_last_pair),
+    .stall            (stall)
   );
 
   cvb_writer_reader u_reader (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .full          (full),
-    .record_width  (record_width),
-    .record_offset (record_offset),
-    .room          (room),
-    .read_data     (read_data),
-    .read_enable   (read_enable),
-    .read_half     (read_half),
-    .read_address  (read_address),
-    .release_half  (release_half),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_first    (beat_first),
-    .beat_last     (beat_last),
-    .beat_width    (beat_width),
-    .beat_offset   (beat_offset)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .full             (full),
+    .record_width     (record_width),
+    .record_offset    (record_offset),
+    .record_last_pair (record_last_pair),
+    .room             (room),
+    .read_data        (read_data),
+    .read_enable      (read_enable),
+    .read_half        (read_half),
+    .read_address     (read_address),
+    .release_half     (release_half),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .beat_first       (beat_first),
+    .beat_last        (beat_last),
+    .beat_width       (beat_width),
+    .beat_offset      (beat_offset)
   );
 
   cvb_writer_output u_output (

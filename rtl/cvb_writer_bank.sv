@@ -16,91 +16,89 @@ module cvb_writer_bank (
   output logic [1:0]        holds_last
 );
 
-  logic [1:0]        entry_valid;
-  logic              write_pointer;
-  logic              read_pointer;
-  logic [1:0][127:0] entry_data;
-  logic [1:0][7:0]   entry_address;
-  logic [1:0]        entry_strip;
-  logic [1:0]        entry_last;
-  logic              head_strip;
-  logic              write_go;
-  logic [1:0]        valid_next;
-  logic [1:0]        strip_next;
-  logic [1:0]        last_next;
+  logic         head_valid;
+  logic         tail_valid;
+  logic [127:0] head_data;
+  logic [7:0]   head_address;
+  logic         head_strip;
+  logic         head_last;
+  logic [127:0] tail_data;
+  logic [7:0]   tail_address;
+  logic         tail_strip;
+  logic         tail_last;
+  logic         write_go;
+  logic         head_load;
+  logic         tail_load;
+  logic         head_clk;
+  logic         tail_clk;
 
-  // queue entries
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic load;
-    logic pop;
-    logic entry_clk;
+  // bank write, always from the head so that the SRAM inputs come straight from registers
+  assign write_go = head_valid && !full[head_strip];
 
-    assign load = push && (write_pointer == 1'(entry));
-    assign pop = write_go && (read_pointer == 1'(entry));
-    assign valid_next[entry] = load || (entry_valid[entry] && !pop);
+  // queue of two entries
+  assign head_load = (tail_valid && write_go) || (push && (!head_valid || (write_go && !tail_valid)));
+  assign tail_load = push && ((head_valid && !write_go) || tail_valid);
 
-    cvb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load || !reset_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [127:0] data;
-    logic [7:0]   address;
-    logic         strip;
-    logic         last;
-
-    always_ff @(posedge entry_clk) begin
-      data <= push_data;
-      address <= push_address;
-      strip <= push_strip;
-      last <= push_last;
-    end
-
-    assign entry_data[entry] = data;
-    assign entry_address[entry] = address;
-    assign entry_strip[entry] = strip;
-    assign entry_last[entry] = last;
-
-    assign strip_next[entry] = load ? push_strip : entry_strip[entry];
-    assign last_next[entry] = load ? push_last : entry_last[entry];
-  end
-
-  // bank write
-  assign head_strip = entry_strip[read_pointer];
-  assign write_go = entry_valid[read_pointer] && !full[head_strip];
-
-  // queue pointers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      entry_valid <= 2'b00;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
     end else begin
-      entry_valid <= valid_next;
-      write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer ^ write_go;
+      head_valid <= tail_valid || (head_valid && !write_go) || push;
+      tail_valid <= tail_load || (tail_valid && !write_go);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(push && entry_valid == 2'b11 && !write_go));
+      assert (!(push && tail_valid && !write_go));
     end
   end
 
-  // queue contents after this cycle, per half
+  cvb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (tail_valid) begin
+      head_data <= tail_data;
+      head_address <= tail_address;
+      head_strip <= tail_strip;
+      head_last <= tail_last;
+    end else begin
+      head_data <= push_data;
+      head_address <= push_address;
+      head_strip <= push_strip;
+      head_last <= push_last;
+    end
+  end
+
+  cvb_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= push_data;
+    tail_address <= push_address;
+    tail_strip <= push_strip;
+    tail_last <= push_last;
+  end
+
+  // words left in the queue after this cycle, per half
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      holds[half] = 1'b0;
-      holds_last[half] = 1'b0;
-      for (int entry = 0; entry < 2; entry++) begin
-        if (valid_next[entry] && strip_next[entry] == 1'(half)) begin
-          holds[half] = 1'b1;
-          holds_last[half] = holds_last[half] || last_next[entry];
-        end
-      end
+      holds[half] = (head_valid && !write_go && head_strip == 1'(half))
+                    || (tail_valid && tail_strip == 1'(half))
+                    || (push && push_strip == 1'(half));
+      holds_last[half] = (head_valid && !write_go && head_last && head_strip == 1'(half))
+                         || (tail_valid && tail_last && tail_strip == 1'(half))
+                         || (push && push_last && push_strip == 1'(half));
     end
   end
 
@@ -122,8 +120,8 @@ module cvb_writer_bank (
       .clk          (clk),
       .chip_enable  (write || read),
       .write_enable (write),
-      .address      (full[half] ? read_address : entry_address[read_pointer]),
-      .write_data   (entry_data[read_pointer]),
+      .address      (full[half] ? read_address : head_address),
+      .write_data   (head_data),
       .read_data    (read_data[half])
     );
   end

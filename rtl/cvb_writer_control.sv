@@ -17,6 +17,7 @@ module cvb_writer_control
   output logic [1:0]                full,
   output logic [1:0][6:0]           record_width,
   output logic [1:0][7:0]           record_offset,
+  output logic [1:0][4:0]           record_last_pair,
   output logic                      stall
 );
 
@@ -81,19 +82,24 @@ module cvb_writer_control
 
     logic [6:0] width;
     logic [7:0] offset;
+    logic [4:0] last_pair;
 
+    // the index of the last column pair is kept beside the width to shorten the reader's issue path
     always_ff @(posedge record_clk) begin
       if (!reset_n) begin
         width <= 7'(WIDTH_MAX);
         offset <= 8'd0;
+        last_pair <= 5'((WIDTH_MAX - 1) / 2);
       end else begin
         width <= set_width[half];
         offset <= set_offset[half];
+        last_pair <= 5'((set_width[half] - 7'd1) >> 1);
       end
     end
 
     assign record_width[half] = width;
     assign record_offset[half] = offset;
+    assign record_last_pair[half] = last_pair;
   end
 
   // the top limits width and offset before they reach the writer

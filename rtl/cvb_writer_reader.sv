@@ -6,6 +6,7 @@ module cvb_writer_reader
   input  logic [1:0]                      full,
   input  logic [1:0][6:0]                 record_width,
   input  logic [1:0][7:0]                 record_offset,
+  input  logic [1:0][4:0]                 record_last_pair,
   input  logic                            room,
   input  logic [BANKS-1:0][1:0][127:0]    read_data,
   output logic [BANKS-1:0]                read_enable,
@@ -28,8 +29,6 @@ module cvb_writer_reader
   logic [7:0]                 lower;
   logic [7:0]                 upper;
   logic                       issue;
-  logic [6:0]                 width;
-  logic [4:0]                 last_pair;
   logic                       pair_end;
   logic                       group_end;
   logic                       block_end;
@@ -44,14 +43,12 @@ module cvb_writer_reader
 
   // read position
   assign issue = full[read_half] && room;
-  assign width = record_width[read_half];
-  assign last_pair = 5'((width - 7'd1) >> 1);
-  assign pair_end = pair == last_pair;
+  assign pair_end = pair == record_last_pair[read_half];
   assign group_end = group == 3'(GROUPS - 1);
   assign block_end = block == 3'(BLOCKS - 1);
   assign first = block == 3'd0 && group == 3'd0 && pair == 5'd0;
   assign last = pair_end && group_end && block_end;
-  assign upper_empty = pair_end && width[0];
+  assign upper_empty = pair_end && record_width[read_half][0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
