@@ -24,9 +24,14 @@ if {$top eq "cvb"} {
     read_rtl -top $top $rtl_files
 }
 
+# Paths between registers are built with 5% more delay than the layout's own
+# derate, because the product and scaling stages otherwise end with no room
+# for what placement loses (the tile's trial went from -66 to -26 ps).
+set_layout_estimate -figures {derate 0.05}
+
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_checks -path_count 8 > $out_dir/paths.txt
