@@ -282,6 +282,11 @@ module cvb_sequencer
   logic        advance;
   logic        pass_end;
   logic        step_clock;
+  logic        left_keep;
+  logic        right_keep;
+  logic        read_left_keep;
+  logic        read_right_keep;
+  logic        read_last;
 
   assign read_cycle = active & ~phase & ~held;
   assign advance = active & phase & ~held;
@@ -312,6 +317,9 @@ module cvb_sequencer
       run_count <= 7'd0;
       run_first_sequence <= 8'd0;
       run_first_column <= 10'd0;
+      read_left_keep <= 1'b0;
+      read_right_keep <= 1'b0;
+      read_last <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
       phase <= 1'b0;
@@ -330,6 +338,9 @@ module cvb_sequencer
     end else if (read_cycle) begin
       phase <= 1'b1;
       first_step <= 1'b0;
+      read_left_keep <= left_keep;
+      read_right_keep <= right_keep;
+      read_last <= last_step;
     end else if (advance) begin
       phase <= 1'b0;
       if (last_step) begin
@@ -357,10 +368,7 @@ module cvb_sequencer
     end
   end
 
-  // line reads of the step
-  logic left_keep;
-  logic right_keep;
-
+  // line reads of the step, with the masks kept for the group select
   assign left_keep = left_valid & ({1'b0, left_column} < run_count);
   assign right_keep = ~right_column[9];
 
@@ -378,12 +386,12 @@ module cvb_sequencer
   assign slice_load = advance;
   assign slice_half = run_half;
   assign slice_sram = right_sequence[7:6];
-  assign slice_left_keep = left_keep;
-  assign slice_right_keep = right_keep;
+  assign slice_left_keep = read_left_keep;
+  assign slice_right_keep = read_right_keep;
   assign slice_valid = left_valid;
   assign slice_column = left_column;
   assign slice_group = group;
-  assign slice_last = last_step;
+  assign slice_last = read_last;
 
   // configuration of the strip, sent with its first read
   always_ff @(posedge clk) begin
