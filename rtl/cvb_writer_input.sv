@@ -66,10 +66,11 @@ module cvb_writer_input
     assign push[bank] = step_valid && (int'(block) < BLOCKS);
     assign push_address[bank] = {group, base[7:3] + 5'(carry)};
 
+    // the select is taken modulo BLOCKS because it only matters on a hit, which makes it fixed wiring at UNITS = 16
     always_comb begin
       push_data[bank] = blocks[0];
       for (int b = 1; b < BLOCKS; b++) begin
-        if (int'(block) == b) begin
+        if (int'(block) % BLOCKS == b) begin
           push_data[bank] = blocks[b];
         end
       end

@@ -23,7 +23,7 @@ module cvb_writer_output (
   logic [BEAT_BITS-1:0]      output_beat;
   logic                      output_valid;
   logic [1:0][BEAT_BITS-1:0] skid;
-  logic [1:0]                skid_count;
+  logic [1:0]                skid_valid;
   logic                      skid_write;
   logic                      skid_read;
   logic                      output_load;
@@ -32,10 +32,10 @@ module cvb_writer_output (
   logic                      skid_empty;
 
   assign arriving = {beat_offset, beat_width, beat_last, beat_first, beat_data};
-  assign skid_empty = skid_count == 2'd0;
+  assign skid_empty = skid_valid == 2'b00;
 
   // a read in flight needs a free place whatever cost_ready does, so three places are kept
-  assign room = 3'(output_valid) + 3'(skid_count) + 3'(beat_valid) <= 3'd2;
+  assign room = 3'(output_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(beat_valid) <= 3'd2;
 
   // east edge registers
   assign output_load = !output_valid || cost_ready;
@@ -67,11 +67,17 @@ module cvb_writer_output (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      skid_count <= 2'd0;
+      skid_valid <= 2'b00;
       skid_write <= 1'b0;
       skid_read <= 1'b0;
     end else begin
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      for (int entry = 0; entry < 2; entry++) begin
+        if (skid_push && skid_write == 1'(entry)) begin
+          skid_valid[entry] <= 1'b1;
+        end else if (skid_pop && skid_read == 1'(entry)) begin
+          skid_valid[entry] <= 1'b0;
+        end
+      end
       skid_write <= skid_write ^ skid_push;
       skid_read <= skid_read ^ skid_pop;
     end
@@ -79,7 +85,7 @@ module cvb_writer_output (
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(beat_valid && skid_count == 2'd2));
+      assert (!(beat_valid && skid_valid == 2'b11));
     end
   end
 
