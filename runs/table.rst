@@ -2,11 +2,15 @@ Runs
 ====
 
 Synthesis rows give the ideal-clock slack that synthesis reports, before
-placement. Hold, overflow and DRC are not measured at that stage.
+placement. Hold, overflow and DRC are not measured at that stage. Areas
+include the macros.
 
-========== =========== ========= ============ ========== ====== ======== ===== =========
-Level      RTL         Stage     WNS ps       TNS ps     Hold   Overflow DRC   Area um2
-========== =========== ========= ============ ========== ====== ======== ===== =========
-cvb_tile   a535379     synthesis -49.5        -5,394     n/a    n/a      n/a   2,853.5
-cvb_tile   3973f3d     synthesis -65.6        -7,095     n/a    n/a      n/a   2,847.1
-========== =========== ========= ============ ========== ====== ======== ===== =========
+============ ========= ============= ========= ========== ====== ======== ===== ==========
+Level        Commit    Stage         WNS ps    TNS ps     Hold   Overflow DRC   Area um2
+============ ========= ============= ========= ========== ====== ======== ===== ==========
+cvb_tile     a535379   synthesis     -49.5     -5,394     n/a    n/a      n/a   2,853.5
+cvb_tile     3973f3d   synthesis     -65.6     -7,095     n/a    n/a      n/a   2,847.1
+cvb_tile     8aba6a2   synthesis     -26.5     -333       n/a    n/a      n/a   2,757.4
+cvb_writer   8aba6a2   synthesis     -70.4     -1,254     n/a    n/a      n/a   24,039.2
+cvb          8aba6a2   synthesis     +7.9      0          n/a    n/a      n/a   9,841.2
+============ ========= ============= ========= ========== ====== ======== ===== ==========
