@@ -18,13 +18,13 @@ model = ["models/fakeram_256x128.sv"]
 name = "cvb_tile"
 lef = "build/flow/abstract/cvb_tile/cvb_tile.lef"
 gds = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.gds"
-lib = { slow = "build/flow/abstract/cvb_tile/cvb_tile_slow.lib", fast = "build/flow/abstract/cvb_tile/cvb_tile_fast.lib" }
+lib = { slow = "build/flow/abstract/cvb_tile/cvb_tile_slow.lib", typical = "build/flow/abstract/cvb_tile/cvb_tile_typical.lib", fast = "build/flow/abstract/cvb_tile/cvb_tile_fast.lib" }
 
 [[macro]]
 name = "cvb_writer"
 lef = "build/flow/abstract/cvb_writer/cvb_writer.lef"
 gds = "build/flow/cvb_writer/results/asap7/cvb_writer/base/6_final.gds"
-lib = { slow = "build/flow/abstract/cvb_writer/cvb_writer_slow.lib", fast = "build/flow/abstract/cvb_writer/cvb_writer_fast.lib" }
+lib = { slow = "build/flow/abstract/cvb_writer/cvb_writer_slow.lib", typical = "build/flow/abstract/cvb_writer/cvb_writer_typical.lib", fast = "build/flow/abstract/cvb_writer/cvb_writer_fast.lib" }
 
 # budgets of the ports and modes that the locked limits leave open
 [[timing.port]]
