@@ -26,8 +26,8 @@ module cvb_writer_reader
   logic [2:0]                 block;
   logic [2:0]                 group;
   logic [4:0]                 pair;
-  logic [7:0]                 lower;
-  logic [7:0]                 upper;
+  logic [7:0]                 lower_index;
+  logic [7:0]                 upper_index;
   logic                       issue;
   logic                       pair_end;
   logic                       group_end;
@@ -56,30 +56,30 @@ module cvb_writer_reader
       block <= 3'd0;
       group <= 3'd0;
       pair <= 5'd0;
-      lower <= 8'd0;
-      upper <= STRIDE;
+      lower_index <= 8'd0;
+      upper_index <= STRIDE;
     end else if (issue) begin
       if (!pair_end) begin
         pair <= pair + 5'd1;
-        lower <= lower + 2 * STRIDE;
-        upper <= upper + 2 * STRIDE;
+        lower_index <= lower_index + 2 * STRIDE;
+        upper_index <= upper_index + 2 * STRIDE;
       end else if (!group_end) begin
         pair <= 5'd0;
         group <= group + 3'd1;
-        lower <= 8'(block);
-        upper <= 8'(block) + STRIDE;
+        lower_index <= 8'(block);
+        upper_index <= 8'(block) + STRIDE;
       end else if (!block_end) begin
         pair <= 5'd0;
         group <= 3'd0;
         block <= block + 3'd1;
-        lower <= 8'(block) + 8'd1;
-        upper <= 8'(block) + 8'd1 + STRIDE;
+        lower_index <= 8'(block) + 8'd1;
+        upper_index <= 8'(block) + 8'd1 + STRIDE;
       end else begin
         pair <= 5'd0;
         group <= 3'd0;
         block <= 3'd0;
-        lower <= 8'd0;
-        upper <= STRIDE;
+        lower_index <= 8'd0;
+        upper_index <= STRIDE;
         read_half <= !read_half;
       end
     end
@@ -92,16 +92,16 @@ module cvb_writer_reader
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       read_enable[bank] = 1'b0;
-      read_address[bank] = {group, upper[7:3]};
-      if (lower[2:0] == 3'(bank)) begin
+      read_address[bank] = {group, upper_index[7:3]};
+      if (lower_index[2:0] == 3'(bank)) begin
         read_enable[bank] = issue;
-        read_address[bank] = {group, lower[7:3]};
-      end else if (upper[2:0] == 3'(bank)) begin
+        read_address[bank] = {group, lower_index[7:3]};
+      end else if (upper_index[2:0] == 3'(bank)) begin
         read_enable[bank] = issue && !upper_empty;
       end
       for (int half = 0; half < 2; half++) begin
-        lower_select[bank][half] = issue && lower[2:0] == 3'(bank) && read_half == 1'(half);
-        upper_select[bank][half] = issue && !upper_empty && upper[2:0] == 3'(bank) && read_half == 1'(half);
+        lower_select[bank][half] = issue && lower_index[2:0] == 3'(bank) && read_half == 1'(half);
+        upper_select[bank][half] = issue && !upper_empty && upper_index[2:0] == 3'(bank) && read_half == 1'(half);
       end
     end
   end
