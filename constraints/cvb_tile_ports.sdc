@@ -20,40 +20,41 @@ set half_period [expr {[get_property [get_clocks clk] period] / 2}]
 # buffer and setup 50 ps, and buffered wire about 1 ps/um. Each budget also
 # carries 30 ps for the clock paths that the top and the tile do not share.
 
-# left step from the launch registers at the east side of the top's west
-# region, across the channel and up to 40 um along the tile: 90 + 40 + 30
+# The left step comes from the launch registers at the east side of the
+# top's west region, across the channel and up to 40 um along the tile
+# (90 + 40 + 30 ps).
 set left_inputs [get_ports {left_step left_slice* left_valid left_column* left_group* left_strip left_last}]
 set_input_delay {*}$outside -max 160 $left_inputs
 set_input_delay {*}$outside -min 0 $left_inputs
 
-# configuration, reset and scan enable from the top, on nets that span the tile column
-# (about 200 um): 90 + 200 + 30
+# Configuration, reset and scan enable come from top registers on nets that
+# span the tile column, about 200 um (90 + 200 + 30 ps).
 set config_inputs [get_ports {config_valid config_set config_scale* config_shift* rst_n scan_en}]
 set_input_delay {*}$outside -max 320 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 
-# right chain hop of about 100 um along the channel below the previous tile,
-# on the top's buffers: 90 + 120 + 30 in, 120 + 50 + 30 out
+# The right chain hops about 100 um along the channel below the previous
+# tile on the top's buffers (90 + 120 + 30 ps in, 120 + 50 + 30 ps out).
 set_input_delay {*}$outside -max 240 [get_ports right_in*]
 set_input_delay {*}$outside -min 0 [get_ports right_in*]
 set_output_delay {*}$outside -max 200 [get_ports right_out*]
 set_output_delay {*}$outside -min 0 [get_ports right_out*]
 
-# stall from one writer register, along the writer's west edge to the
-# farthest tile (about 190 um): 90 + 190 + 30
+# stall comes from one writer register along the writer's west edge, about
+# 190 um to the farthest tile (90 + 190 + 30 ps).
 set_input_delay {*}$outside -max 310 [get_ports stall]
 set_input_delay {*}$outside -min 0 [get_ports stall]
 
-# words go straight into the writer's input registers across a channel of at
-# most 10 um: 10 + 50 + 30
+# Words go straight into the writer's input registers across a channel of
+# at most 10 um (10 + 50 + 30 ps).
 set word_outputs [get_ports {word_valid word_data* word_column* word_group* word_strip word_last}]
 set_output_delay {*}$outside -max 90 $word_outputs
 set_output_delay {*}$outside -min 0 $word_outputs
 
 # The scan segment before this one ends on a lockup latch that opens at the
-# falling edge, so scan_in is budgeted from half the period: latch 50, buffer
-# 30, channel 10 and 30 for the clock. scan_out goes across the channel to
-# the next segment: 10 + 50 + 30.
+# falling edge, so scan_in counts from half the period (latch 50, buffer 30,
+# channel 10 and clock 30 ps). scan_out crosses the channel to the next
+# segment (10 + 50 + 30 ps).
 set_input_delay {*}$outside -max [expr {$half_period + 120}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 90 [get_ports scan_out*]

@@ -25,25 +25,25 @@ set half_period [expr {[get_property [get_clocks clk] period] / 2}]
 # buffer and setup 50 ps, and buffered wire about 1 ps/um. Each budget also
 # carries 30 ps for the clock paths that the top and the writer do not share.
 
-# tile words from the tiles' east-edge registers across a channel of at most
-# 10 um: 90 + 10 + 30
+# Tile words come from the tiles' east-edge registers across a channel of
+# at most 10 um (90 + 10 + 30 ps).
 set word_inputs [get_ports {word*_valid word*_data* word*_column* word*_group* word*_strip word*_last}]
 set_input_delay {*}$outside -max 130 $word_inputs
 set_input_delay {*}$outside -min 0 $word_inputs
 
-# configuration, reset and scan enable from the top, on nets that span the
-# tile column (about 200 um): 90 + 200 + 30
+# Configuration, reset and scan enable come from top registers on nets that
+# span the tile column, about 200 um (90 + 200 + 30 ps).
 set config_inputs [get_ports {config_valid config_set config_width* config_offset* rst_n scan_en}]
 set_input_delay {*}$outside -max 320 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 
 # stall goes to every tile and to the top's edge register at the east side
-# of its west region, about 250 um away: 250 + 50 + 30
+# of its west region, about 250 um away (250 + 50 + 30 ps).
 set_output_delay {*}$outside -max 330 [get_ports stall]
 set_output_delay {*}$outside -min 0 [get_ports stall]
 
 # The cost stream passes the top's port buffers on the east edge before the
-# top's own budget of 420 ps: 420 + 30 + 10 um + 30 each way.
+# top's own budget of 420 ps (420 + 30 + 10 + 30 ps each way).
 set cost_outputs [get_ports {cost_valid cost_data* cost_first cost_last cost_width* cost_offset*}]
 set_output_delay {*}$outside -max 490 $cost_outputs
 set_output_delay {*}$outside -min 0 $cost_outputs
@@ -51,9 +51,9 @@ set_input_delay {*}$outside -max 490 [get_ports cost_ready]
 set_input_delay {*}$outside -min 0 [get_ports cost_ready]
 
 # The scan segment of tile 3 ends on a lockup latch that opens at the
-# falling edge, so scan_in is budgeted from half the period: latch 50,
-# buffer 30, channel 10 and 30 for the clock. scan_out runs about 50 um to
-# the top's south ports, whose budget is 150 ps: 150 + 30 + 50 + 30.
+# falling edge, so scan_in counts from half the period (latch 50, buffer 30,
+# channel 10 and clock 30 ps). scan_out runs about 50 um to the top's south
+# ports, whose budget is 150 ps (150 + 30 + 50 + 30 ps).
 set_input_delay {*}$outside -max [expr {$half_period + 120}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 260 [get_ports scan_out*]
