@@ -133,6 +133,32 @@ fit the die height of 210 um up to a tile height of 45 um, which gives about
 114 x 45 um. Keeping the height of 40 um needs about 128 x 40 um. Either
 widens the die by 10 to 24 um.
 
+Choice of UNITS
+---------------
+
+The same synthesis was run at every value of ``UNITS`` from a clean export of
+``9f260dd`` with only the package constant changed, the partitions as black
+boxes in the top as before:
+
+======= ========= =========== ====== =========
+UNITS   cvb_tile  cvb_writer  cvb    Total
+======= ========= =========== ====== =========
+12      15,039    14,098      4,898  79,152
+16      19,839    14,129      4,797  98,282
+20      25,112    16,397      4,808  121,653
+======= ========= =========== ====== =========
+
+The totals count four tiles. By synthesized cells alone, 20 lies nearest the
+specified 126,000. ``UNITS`` stays at 16 for three reasons. The requirement
+counts cells as placed, and at 16 the placed partitions already hold 21,964
+(tile), 16,116 (writer) and 9,440 (top) cells before the clock tree and hold
+repair (see "Placement of cvb_tile", "Placement of cvb_writer" and
+"Placement of cvb"), 113,412 in all, which those steps bring near 126,000,
+while the same growth at 20 gives about 140,000. At 20 the widest strip is
+51 pixels and a strip takes 2,080 cycles, so the signed-off throughput goal of
+2,040 cycles per 64-pixel strip could not be met. And 16 is the value that
+the pipeline, the bank map and the outlines were planned for.
+
 Not checked
 -----------
 
