@@ -56,10 +56,11 @@ module cvb_writer_output (
     end
   end
 
-  // every beat is also copied into the free skid entry, so cost_ready stays off these enables
+  // The free entry under the write pointer copies the read data in every cycle, so its
+  // enable comes from registers alone and a pushed beat is already in place.
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     always_ff @(posedge clk) begin
-      if (beat_valid && skid_write == 1'(entry)) begin
+      if (skid_write == 1'(entry) && !skid_valid[entry]) begin
         skid[entry] <= arriving;
       end
     end

@@ -22,6 +22,8 @@ module cvb_writer_reader
 );
 
   localparam logic [7:0] STRIDE = 8'(BLOCKS);
+  localparam int SELECT_COPIES = 4;
+  localparam int COPY_BITS = 128 / SELECT_COPIES;
 
   logic [2:0]                 block;
   logic [2:0]                 group;
@@ -35,11 +37,11 @@ module cvb_writer_reader
   logic                       first;
   logic                       last;
   logic                       upper_empty;
-  logic [BANKS-1:0][1:0]      lower_select;
-  logic [BANKS-1:0][1:0]      upper_select;
-  logic [BANKS-1:0][1:0]      lower_select_register;
-  logic [BANKS-1:0][1:0]      upper_select_register;
-  logic                       beat_half;
+  logic [BANKS-1:0]           lower_select;
+  logic [BANKS-1:0]           upper_select;
+  logic [SELECT_COPIES-1:0][BANKS-1:0] lower_select_register;
+  logic [SELECT_COPIES-1:0][BANKS-1:0] upper_select_register;
+  logic [SELECT_COPIES-1:0]            half_register;
 
   // read position
   assign issue = full[read_half] && room;
@@ -99,10 +101,8 @@ module cvb_writer_reader
       end else if (upper_index[2:0] == 3'(bank)) begin
         read_enable[bank] = issue && !upper_empty;
       end
-      for (int half = 0; half < 2; half++) begin
-        lower_select[bank][half] = issue && lower_index[2:0] == 3'(bank) && read_half == 1'(half);
-        upper_select[bank][half] = issue && !upper_empty && upper_index[2:0] == 3'(bank) && read_half == 1'(half);
-      end
+      lower_select[bank] = issue && lower_index[2:0] == 3'(bank);
+      upper_select[bank] = issue && !upper_empty && upper_index[2:0] == 3'(bank);
     end
   end
 
@@ -115,25 +115,35 @@ module cvb_writer_reader
     end
   end
 
+  // Each select is registered four times, one copy for every 32 data bits, to keep
+  // its fan-out beside the SRAM pins. Synthesis must keep the copies apart.
   always_ff @(posedge clk) begin
-    lower_select_register <= lower_select;
-    upper_select_register <= upper_select;
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      lower_select_register[copy] <= lower_select;
+      upper_select_register[copy] <= upper_select;
+      half_register[copy] <= read_half;
+    end
     beat_first <= first;
     beat_last <= last;
-    beat_half <= read_half;
   end
 
   always_comb begin
     beat_data = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int half = 0; half < 2; half++) begin
-        beat_data[127:0] = beat_data[127:0] | ({128{lower_select_register[bank][half]}} & read_data[bank][half]);
-        beat_data[255:128] = beat_data[255:128] | ({128{upper_select_register[bank][half]}} & read_data[bank][half]);
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int half = 0; half < 2; half++) begin
+          if (half_register[copy] == 1'(half)) begin
+            beat_data[copy * COPY_BITS +: COPY_BITS] = beat_data[copy * COPY_BITS +: COPY_BITS]
+              | ({COPY_BITS{lower_select_register[copy][bank]}} & read_data[bank][half][copy * COPY_BITS +: COPY_BITS]);
+            beat_data[128 + copy * COPY_BITS +: COPY_BITS] = beat_data[128 + copy * COPY_BITS +: COPY_BITS]
+              | ({COPY_BITS{upper_select_register[copy][bank]}} & read_data[bank][half][copy * COPY_BITS +: COPY_BITS]);
+          end
+        end
       end
     end
   end
 
-  assign beat_width = record_width[beat_half];
-  assign beat_offset = record_offset[beat_half];
+  assign beat_width = record_width[half_register[0]];
+  assign beat_offset = record_offset[half_register[0]];
 
 endmodule
