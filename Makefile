@@ -16,6 +16,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/cvb/cvb.mk
 
 # synthesis of each level on its own, the partitions as boxes in the top
 synth: $(foreach level,$(LEVELS),synth-$(level))

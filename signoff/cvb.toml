@@ -1,4 +1,4 @@
-include = "signoff/cvb.limits.toml"
+include = ["signoff/cvb.limits.toml", "flow/cvb/bumps.toml"]
 design = "designs/cvb.json"
 
 [files]
