@@ -201,8 +201,8 @@ order of the interface manual, one beat a cycle while ``cost_ready`` allows,
 reading one word from each of the two banks of a beat. The reader takes the
 strip's width and offset from its record of the half. After the half's last
 read it marks the half free and turns to the other half. The output registers
-and a small skid buffer at the east edge keep the stream at full rate with
-``cost_ready`` registered.
+and a skid register at the east edge keep the stream at full rate, and
+``cost_ready`` reaches only the enables of those registers.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -285,3 +285,147 @@ Scan is full. Flip-flops are swapped for scan flip-flops after the floorplan
 and stitched by location after global placement, 16 chains at every level,
 with a lockup latch at the end of each partition segment. Shift mode holds
 ``scan_en`` at 1 at 100 MHz.
+
+Physical design
+---------------
+
+Outlines
+~~~~~~~~
+
+Each outline is derived in the flow from the synthesized netlist: the cell
+area after the scan swap (``DFFHQNx1`` becomes ``SDFHx1``, 0.0729 um2 more,
+and 16 lockup latches are added), 5% more for the clock tree and repair, the
+tap cells, and the macros, over the target utilization. The figures below
+come from the placement runs recorded in runs/ at the RTL of ``3973f3d``
+(tile) and ``d6d2762`` (writer).
+
+=============== ============= ========== ===================== =====================
+Level           Cells after   Target     Core (um)             Die (um)
+                scan (um2)
+=============== ============= ========== ===================== =====================
+``cvb_tile``    3,068.7       58%, 2.6:1 120.80 x 45.90        121.88 x 47.25
+``cvb_writer``  2,241.1 and   52%, full  229.99 x 208.71       231.07 x 209.79
+                22,471.7 of   height
+                SRAMs
+``cvb``         blocks and    \          468.56 x 210.06       469.64 x 211.14
+                line SRAMs
+=============== ============= ========== ===================== =====================
+
+The tile is larger than the plan's 104 x 40 um, because scan flip-flops are a
+sixth of its cells, and so the die is 2.22:1 rather than 2:1. The outlines
+are fixed at RTL freeze.
+
+Floorplan
+~~~~~~~~~
+
+The die follows the data flow from west to east in three columns.
+
+=================== ======================================================
+Column              Contents
+=================== ======================================================
+west region         six line SRAMs in two mirrored columns of three (MY on
+98.58 um            the west, R0 on the east) facing an 18 um channel with
+                    the pixel assembly and the read logic, left halves in
+                    the middle row, and a 14 um strip of launch registers
+                    on its east side
+tile column         ``u_tile0`` (north) to ``u_tile3`` (south), all R0, at
+121.88 um           a pitch of a quarter of the writer's height, with 5.2 um
+                    channels that carry the right chain's return wires
+writer              ``u_writer`` at full core height, 3 um east of the
+231.07 um           tiles, its 16 cost SRAMs in eight mirrored pairs (MY
+                    west, R0 east, pins facing the pair's channel), banks 0
+                    to 3 in the north row and 4 to 7 in the south row, with
+                    the crossbar and reader in the channel between the rows
+east strip 14 um    the cost port buffers
+=================== ======================================================
+
+Each tile's word pins stand level with its quarter of the writer's west
+edge. Every south port (``clk``, ``rst_n``, ``scan_*``) lies under the west
+region and the tile column. Every SRAM is placed R0 or MY, because its pins
+are on the left edge on M4.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6 and keep their supply within M6. The top
+routes signals on M1 to M7, over the partitions on M7, and its M8 and M9
+carry power only.
+
+Clock
+~~~~~
+
+One clock, ``clk``, enters on the south edge below the tile column. Each
+partition builds its own tree. The top's tree runs one trunk to the tile
+column before it branches, and reaches each partition's clock pin early by
+that partition's insertion delay, so that registers at every level see the
+clock together. Port registers at every level are clocked without a clock
+gate, so that their arrivals stay within the window that sign-off holds them
+to (5% of the period, 44 ps).
+
+Power
+~~~~~
+
+=============== =========================================================
+Level           Grid
+=============== =========================================================
+partitions      M1 and M2 rails, M5 and M6 straps, straps over every
+                SRAM for its M4 supply pins, supply pins on M6
+top             M8 and M9 mesh joined to the partitions' M6 pins and to
+                the top's own rows, and an M5 to M7 grid over the line
+                SRAMs
+=============== =========================================================
+
+The NPU feeds the block from bumps on the top's M9 straps, each rail's bumps
+50 um apart, and those bump sites at the bump's size are the top's power
+sources. Static IR drop is limited to 2.5% per rail, shared as 2.0% to the top
+grid and 0.5% to each partition, because a cell in a partition sees both
+drops and the whole block's current crosses the top grid. The SRAMs count as
+4 mW for each ``fakeram7_64x256`` and 3 mW for each ``fakeram_256x128``, all
+active.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Both modes are signed off at SS 0.63 V 100 C for setup and hold and at FF for
+hold, with 30 ps setup and 8 ps hold uncertainty, 5% early and late derates on
+cells and nets, and 10% on the SRAMs, whose views are typical only. Function
+mode runs at 889 ps with ``scan_en`` held at 0, shift mode at 10 ns with
+``scan_en`` held at 1.
+
+Port delays count from the mean clock arrival at the level's registers. A
+partition port's budget is the time spent outside the partition. It is
+derived from the floorplan as 90 ps for a register and its port buffer, 50 ps
+for a port buffer and setup, buffered wire at about 1 ps/um, and 30 ps for
+the clock paths that the two levels do not share.
+
+=================== ==================== ========== ==================================
+Level               Ports                Delay (ps) Derivation
+=================== ==================== ========== ==================================
+``cvb``             ``feat_*``           360        the extractor abuts the block
+``cvb``             ``cost_*``           420        the aggregation engine lies across
+                                                    a channel
+``cvb_tile``        ``left_*`` in        160        launch register, 40 um, clock
+``cvb_tile``        ``config_*``,        320        top register, 200 um, clock
+                    ``rst_n``,
+                    ``scan_en`` in
+``cvb_tile``        ``right_in`` in      240        previous tile's register, 120 um
+                                                    along the channel, clock
+``cvb_tile``        ``right_out`` out    200        the same hop seen from the source
+``cvb_tile``        ``stall`` in         310        writer register, 190 um, clock
+``cvb_tile``        ``word_*`` out       90         10 um channel, writer's input
+                                                    register, clock
+``cvb_writer``      ``word*_*`` in       130        tile register, 10 um, clock
+``cvb_writer``      ``config_*``,        320        top register, 200 um, clock
+                    ``rst_n``,
+                    ``scan_en`` in
+``cvb_writer``      ``stall`` out        330        250 um to the top's edge register,
+                                                    clock
+``cvb_writer``      ``cost_*``           490        the top's 420 ps, its port
+                                                    buffer, 10 um, clock
+=================== ==================== ========== ==================================
+
+A partition's ``scan_in`` counts from half the period, because the previous
+segment ends on a lockup latch that opens at the falling edge. These budgets
+come from the floorplan. They are derived again from the top's timing after
+its clock tree, and held within 25 ps of the flat extracted slack at every
+partition port.
