@@ -90,13 +90,13 @@ module cvb_writer_bank (
     tail_last <= push_last;
   end
 
-  // words left in the queue after this cycle, per half
+  // words left in the queue after this cycle, per half (the head stays only when its half is full)
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      holds[half] = (head_valid && !write_go && head_strip == 1'(half))
+      holds[half] = (head_valid && head_strip == 1'(half) && full[half])
                     || (tail_valid && tail_strip == 1'(half))
                     || (push && push_strip == 1'(half));
-      holds_last[half] = (head_valid && !write_go && head_last && head_strip == 1'(half))
+      holds_last[half] = (head_valid && head_last && head_strip == 1'(half) && full[half])
                          || (tail_valid && tail_last && tail_strip == 1'(half))
                          || (push && push_last && push_strip == 1'(half));
     end
