@@ -14,7 +14,7 @@ SYNTH_LIBS := $(foreach vt,LVT RVT, \
 
 # synthesis
 define synth_rule
-$(SYNTH_DIR)/$(1)/$(1).v: tools/synth.tcl constraints/$(1)_func.sdc constraints/$(1)_ports.sdc designs/$(1).json $(call rtl_files,$(1))
+$(SYNTH_DIR)/$(1)/$(1).v: $(STAMP_DIR)/synth-$(1).sha
 	rm -rf $(SYNTH_DIR)/$(1)
 	mkdir -p $(SYNTH_DIR)/$(1)
 	cp constraints/$(1)_func.sdc $(SYNTH_DIR)/$(1)/$(1).sdc
@@ -35,7 +35,7 @@ EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))
 # below. The scan outputs are taken off both sides, since the chains are
 # stitched later, and scan_en is held at 0.
 define equiv_rule
-$(EQUIV_DIR)/$(1)/report.json: $(SYNTH_DIR)/$(1)/$(1).v tools/equiv.yaml
+$(EQUIV_DIR)/$(1)/report.json: $(SYNTH_DIR)/$(1)/$(1).v $(STAMP_DIR)/equiv-$(1).sha
 	rm -rf $(EQUIV_DIR)/$(1)
 	mkdir -p $(EQUIV_DIR)/$(1)/in
 	gatesyn ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(TOOL_THREADS) \
