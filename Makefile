@@ -14,6 +14,24 @@ all: synth
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
+# A stage is redone when the content of its inputs changes, not their dates,
+# so a fresh checkout beside a kept build folder redoes nothing. Each stamp
+# holds a checksum of its inputs and is rewritten only when that changes.
+STAMP_DIR := build/stamps
+
+.PHONY: FORCE
+define content_stamp
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ echo $(2); cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+synth_inputs = tools/synth.tcl tools/tools.mk constraints/$(1)_func.sdc constraints/$(1)_ports.sdc \
+	designs/$(1).json $(call rtl_files,$(1))
+$(foreach level,$(LEVELS),$(eval $(call content_stamp,synth-$(level),$(call synth_inputs,$(level)))))
+$(foreach level,$(PARTITIONS),$(eval $(call content_stamp,equiv-$(level),tools/equiv.yaml)))
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/cvb/cvb.mk

@@ -19,13 +19,14 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_HOME=$(FLOW_SYNTH) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(2) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# stages and the hooks that they run, so that a changed hook restarts its stage
+# Stages and the hooks that they run. A stage restarts when the content of
+# its hooks or settings changes, not their dates.
 FLOW_STAGE_HOOKS := \
-	2_1_floorplan:outline,pins,scan_swap,scan_cells \
-	2_2_floorplan_macro:macros \
-	2_3_floorplan_tapcell:tapcell \
-	2_4_floorplan_pdn:pdn \
-	3_3_place_gp:scan_stitch
+	2_1_floorplan:scripts/outline.tcl,scripts/pins.tcl,scripts/scan_swap.tcl,scripts/scan_cells.tcl,common.mk \
+	2_2_floorplan_macro:scripts/macros.tcl \
+	2_3_floorplan_tapcell:scripts/tapcell.tcl \
+	2_4_floorplan_pdn:scripts/pdn.tcl \
+	3_3_place_gp:scripts/scan_stitch.tcl
 
 # Synthesis outputs are given to the flow as already made. A new netlist
 # removes the flow's own database, which is otherwise never remade from it.
@@ -38,16 +39,14 @@ place-$(1):
 		cp -p $(FLOW_SYNTH)/$(1)/$(1).v $(call flow_results,$(1))/1_2_yosys.v; \
 		cp -p $(FLOW_SYNTH)/$(1)/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc; \
 		rm -f $(call flow_results,$(1))/1_synth.odb; }
-	for entry in $(FLOW_STAGE_HOOKS); do \
-		odb=$(call flow_results,$(1))/$$$${entry%%:*}.odb; \
+	for entry in $(FLOW_STAGE_HOOKS:2_1_floorplan:%=2_1_floorplan:%,$(1)/config.mk); do \
+		stage=$(call flow_results,$(1))/$$$${entry%%:*}; \
 		for hook in $$$$(echo $$$${entry#*:} | tr , ' '); do \
-			[ flow/scripts/$$$$hook.tcl -nt $$$$odb ] && rm -f $$$$odb; \
-		done; \
-	done; \
-	for settings in flow/common.mk flow/$(1)/config.mk; do \
-		[ $$$$settings -nt $(call flow_results,$(1))/2_1_floorplan.odb ] && \
-			rm -f $(call flow_results,$(1))/2_1_floorplan.odb; \
-	done; true
+			cat flow/$$$$hook; \
+		done | sha256sum > $$$$stage.inputs.new; \
+		cmp -s $$$$stage.inputs.new $$$$stage.inputs || rm -f $$$$stage.odb; \
+		mv $$$$stage.inputs.new $$$$stage.inputs; \
+	done
 	$(call flow_make,$(1),$(OPENROAD_EXE)) -o $(call flow_results,$(1))/1_2_yosys.v \
 		-o $(call flow_results,$(1))/1_2_yosys.sdc place
 	$(call flow_make,$(1),$(OPENROAD_EXE)) run CORNERS=slow RUN_LOG_NAME_STEM=3_place_slow \
@@ -81,3 +80,20 @@ check-floorplan-cases:
 	grep -q 'is S, not R0' $(FLOW_WORK)/check_floorplan_bad.txt
 	grep -q 'word0_data\[0\] is on the east edge, not west' $(FLOW_WORK)/check_floorplan_bad.txt
 	@echo "the check refused tests/cases/floorplan_writer_bad.def"
+
+# constraints, endpoints, macros and supplies of each placed partition, and a constraint it must refuse
+check_place_make = $(call flow_make,$(1),$(OPENROAD_EXE)) run CORNERS=slow \
+	RUN_SCRIPT=$(abspath flow/scripts/check_place.tcl) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: check-place $(FLOW_LEVELS:%=check-place-%) check-place-cases
+check-place: $(FLOW_LEVELS:%=check-place-%) check-place-cases
+
+$(FLOW_LEVELS:%=check-place-%): check-place-%:
+	CHECK_SDC_FILES="$(abspath constraints/$*_func.sdc constraints/$*_shift.sdc)" \
+		$(call check_place_make,$*,check_place)
+
+check-place-cases:
+	! CHECK_SDC_FILES="$(abspath tests/cases/check_place_unmatched.sdc)" \
+		$(call check_place_make,cvb_tile,check_place_bad) > $(FLOW_WORK)/check_place_bad.txt 2>&1
+	grep -q "left_column_extra' not found" $(FLOW_WORK)/check_place_bad.txt
+	@echo "the check refused tests/cases/check_place_unmatched.sdc"

@@ -166,3 +166,6 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   puts "scan: chain $chain has [llength $strip] flops and ends in [$latch getName]"
 }
+
+# supplies of the cells added here
+global_connect

@@ -129,3 +129,6 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   puts "scan: chain $chain has [llength $strip] top flops and hands over to\
     [$partition getName]/scan_in\[$chain\] through [$latch getName]"
 }
+
+# supplies of the cells added here
+global_connect
