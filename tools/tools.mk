@@ -49,3 +49,22 @@ $(EQUIV_DIR)/$(1)/report.json: $(SYNTH_DIR)/$(1)/$(1).v $(STAMP_DIR)/equiv-$(1).
 	cd "$$$$(realpath $(EQUIV_DIR)/$(1))" && eqcheck --config job.yaml
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call equiv_rule,$(level))))
+
+# Equivalence of a partition's placed netlist, with its scan flip-flops and
+# stitched chains, against its RTL. Tap cells are taken out, and so is
+# scan_out on both sides.
+define equiv_placed_rule
+$(EQUIV_DIR)/$(1)-placed/report.json: $(call flow_results,$(1))/3_place.v $(STAMP_DIR)/equiv-$(1).sha
+	rm -rf $(EQUIV_DIR)/$(1)-placed
+	mkdir -p $(EQUIV_DIR)/$(1)-placed/in
+	gatesyn ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(TOOL_THREADS) \
+		--remove-port scan_out --findings $(EQUIV_DIR)/$(1)-placed/in/ref.findings \
+		-o $(EQUIV_DIR)/$(1)-placed/in/ref.v $(call rtl_files,$(1)) > $(EQUIV_DIR)/$(1)-placed/ref.log 2>&1
+	sed -e '/^ *TAPCELL_/d' -e '/^ *scan_out,$$$$/d' -e 's/^ *output \(.*\) scan_out;/ wire \1 scan_out;/' \
+		$(call flow_results,$(1))/3_place.v > $(EQUIV_DIR)/$(1)-placed/in/net.v
+	cp -r $(SYNTH_DIR)/$(1)/stages $(EQUIV_DIR)/$(1)-placed/in/stages
+	sed -e 's/@TOP@/$(1)/g' -e 's/@THREADS@/$(TOOL_THREADS)/' -e 's|@LIBS@|$(EQUIV_LIBS)|' \
+		tools/equiv.yaml > $(EQUIV_DIR)/$(1)-placed/job.yaml
+	cd "$$$$(realpath $(EQUIV_DIR)/$(1)-placed)" && eqcheck --config job.yaml
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call equiv_placed_rule,$(level))))
