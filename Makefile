@@ -32,9 +32,9 @@ synth_inputs = tools/synth.tcl tools/tools.mk constraints/$(1)_func.sdc constrai
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,synth-$(level),$(call synth_inputs,$(level)))))
 $(foreach level,$(PARTITIONS),$(eval $(call content_stamp,equiv-$(level),tools/equiv.yaml)))
 
-include tools/tools.mk
 -include flow/flow.mk
 -include flow/cvb/cvb.mk
+include tools/tools.mk
 
 # synthesis of each level on its own, the partitions as boxes in the top
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -47,6 +47,10 @@ equiv: $(foreach level,$(PARTITIONS),equiv-$(level))
 
 .PHONY: $(PARTITIONS:%=equiv-%)
 $(PARTITIONS:%=equiv-%): equiv-%: $(EQUIV_DIR)/$$*/report.json
+
+# the same for the placed netlist, with scan inserted
+.PHONY: $(PARTITIONS:%=equiv-placed-%)
+$(PARTITIONS:%=equiv-placed-%): equiv-placed-%: $(EQUIV_DIR)/$$*-placed/report.json
 
 # constraints of each level against its limits, on the synthesized netlist
 early: $(foreach level,$(LEVELS),early-$(level))

@@ -9,6 +9,7 @@ set report $::env(REPORTS_DIR)/3_place_$corner.rpt
 if { $corner eq "slow" } {
   report_design_area
   write_def $::env(RESULTS_DIR)/3_place.def
+  write_verilog $::env(RESULTS_DIR)/3_place.v
 }
 
 # placed timing with ideal clocks, function mode
