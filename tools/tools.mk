@@ -68,3 +68,10 @@ $(EQUIV_DIR)/$(1)-placed/report.json: $(call flow_results,$(1))/3_place.v $(STAM
 	cd "$$$$(realpath $(EQUIV_DIR)/$(1)-placed)" && eqcheck --config job.yaml
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call equiv_placed_rule,$(level))))
+
+# the design tools that the flow calls
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
