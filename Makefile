@@ -58,3 +58,8 @@ early: $(foreach level,$(LEVELS),early-$(level))
 .PHONY: $(LEVELS:%=early-%)
 $(LEVELS:%=early-%): early-%: $(SYNTH_DIR)/$$*/$$*.v
 	signoff run signoff/$*.toml --early $< --out $(EARLY_DIR)/$*
+
+# the same on each partition's placed layout, taps included
+.PHONY: $(PARTITIONS:%=early-placed-%)
+$(PARTITIONS:%=early-placed-%): early-placed-%:
+	signoff run signoff/$*.toml --early $(call flow_results,$*)/3_place.def --out $(EARLY_DIR)/$*-placed
