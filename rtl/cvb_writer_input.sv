@@ -49,7 +49,7 @@ module cvb_writer_input
     end
   end
 
-  // packing: block b holds disparities 16b to 16b+15
+  // block b holds disparities 16b to 16b+15
   assign blocks = data;
 
   // crossbar on m = BLOCKS * column + b
@@ -66,7 +66,7 @@ module cvb_writer_input
     assign push[bank] = step_valid && (int'(block) < BLOCKS);
     assign push_address[bank] = {group, base[7:3] + 5'(carry)};
 
-    // the select is taken modulo BLOCKS because it only matters on a hit, which makes it fixed wiring at UNITS = 16
+    // the select only matters on a hit, so it is taken modulo BLOCKS, which leaves fixed wiring at UNITS = 16
     always_comb begin
       push_data[bank] = blocks[0];
       for (int b = 1; b < BLOCKS; b++) begin

@@ -56,8 +56,8 @@ module cvb_writer_output (
     end
   end
 
-  // The free entry under the write pointer copies the read data in every cycle, so its
-  // enable comes from registers alone and a pushed beat is already in place.
+  // the free entry under the write pointer copies the read data in every cycle,
+  // so its enable comes from registers alone and a pushed beat is already in place
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     always_ff @(posedge clk) begin
       if (skid_write == 1'(entry) && !skid_valid[entry]) begin

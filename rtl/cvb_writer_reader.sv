@@ -115,8 +115,8 @@ module cvb_writer_reader
     end
   end
 
-  // Each select is registered four times, one copy for every 32 data bits, to keep
-  // its fan-out beside the SRAM pins. Synthesis must keep the copies apart.
+  // each select is registered four times, one copy for every 32 data bits, to keep
+  // its fan-out beside the SRAM pins, and synthesis must keep the copies apart
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < SELECT_COPIES; copy++) begin
       lower_select_register[copy] <= lower_select;
