@@ -89,6 +89,7 @@ package cvb_model_pkg;
 
     pixel_t right[$];
     cvb_strip strips[$];
+    cvb_strip loading;
     int next_xs;
     int rowbase;
     int emitted;
@@ -108,7 +109,7 @@ package cvb_model_pkg;
     endfunction
 
     function void push(logic [63:0] beat);
-      cvb_strip strip;
+      int pixel;
 
       // header
       if (remaining == 0) begin
@@ -116,21 +117,21 @@ package cvb_model_pkg;
         remaining = int'(beat[31:16]);
         payload_index = 0;
         if (packet_type == 2) begin
-          strip = new();
-          strip.number = strips.size();
-          strip.width = width;
-          strip.offset = offset;
-          strip.scale = scale;
-          strip.shift = shift;
+          loading = new();
+          loading.number = strips.size();
+          loading.width = width;
+          loading.offset = offset;
+          loading.scale = scale;
+          loading.shift = shift;
           if (beat[8]) begin
             next_xs = 0;
             rowbase = right.size();
           end
-          strip.xs = next_xs;
-          strip.rowbase = rowbase;
-          strip.complete = (remaining == 0);
+          loading.xs = next_xs;
+          loading.rowbase = rowbase;
+          loading.complete = (remaining == 0);
           next_xs = next_xs + width;
-          strips.push_back(strip);
+          strips.push_back(loading);
         end
         return;
       end
@@ -147,11 +148,12 @@ package cvb_model_pkg;
         end
         2, 3: begin
           assembly[64 * (payload_index % 4) +: 64] = beat;
+          pixel = payload_index / 4;
           if (payload_index % 4 == 3) begin
             if (packet_type == 3)
               right.push_back(assembly);
-            else if (payload_index / 4 < strips[$].width)
-              strips[$].left[payload_index / 4] = assembly;
+            else if (pixel < loading.width)
+              loading.left[pixel] = assembly;
           end
         end
         default: ;
@@ -160,7 +162,7 @@ package cvb_model_pkg;
       payload_index++;
       remaining--;
       if (remaining == 0 && packet_type == 2)
-        strips[$].complete = 1;
+        loading.complete = 1;
     endfunction
 
     // a strip waits for its left packet and for its last needed right pixel
