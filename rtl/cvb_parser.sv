@@ -32,7 +32,7 @@ module cvb_parser
   localparam logic [1:0] KIND_RIGHT = 2'd2;
   localparam logic [1:0] KIND_DROP = 2'd3;
 
-  // input queue at the west edge, head in entry 0
+  // two-beat input queue at the west edge
   logic [63:0] head;
   logic [63:0] second;
   logic [1:0]  entry_count;
