@@ -1,6 +1,16 @@
 include = "signoff/cvb_tile.limits.toml"
 design = "designs/cvb_tile.json"
 
+# the line and cost SRAMs of the rest of the design, which the bench
+# simulates around the tile
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
 [files]
 synth = "build/synth/cvb_tile/cvb_tile.v"
 def = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.def"

@@ -6,6 +6,11 @@ synth = "build/synth/cvb_writer/cvb_writer.v"
 def = "build/flow/cvb_writer/results/asap7/cvb_writer/base/6_final.def"
 gds = "build/flow/cvb_writer/results/asap7/cvb_writer/base/6_final.gds"
 
+# the line SRAMs of the top, which the bench simulates around the writer
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
