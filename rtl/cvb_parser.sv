@@ -168,25 +168,29 @@ module cvb_parser
   end
 
   // pixel assembly
-  logic [63:0] beat_data [3];
-  logic [2:0]  beat_enable;
-  logic [2:0]  beat_clock;
+  logic [2:0][63:0] beat_data;
 
   for (genvar k = 0; k < 3; k++) begin : g_beat
-    assign beat_enable[k] = (payload_beat & (beat_index == 2'(k)) & ((kind == KIND_LEFT) | (kind == KIND_RIGHT))) | ~reset_n;
+    logic        beat_enable;
+    logic        beat_clock;
+    logic [63:0] beat_q;
+
+    assign beat_enable = (payload_beat & (beat_index == 2'(k)) & ((kind == KIND_LEFT) | (kind == KIND_RIGHT))) | ~reset_n;
 
     cvb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat_enable[k]),
+      .enable      (beat_enable),
       .test_enable (scan_en),
-      .gated_clk   (beat_clock[k])
+      .gated_clk   (beat_clock)
     );
 
-    always_ff @(posedge beat_clock[k]) begin
-      beat_data[k] <= head;
+    always_ff @(posedge beat_clock) begin
+      beat_q <= head;
     end
+
+    assign beat_data[k] = beat_q;
   end
 
-  assign pixel_data = {head, beat_data[2], beat_data[1], beat_data[0]};
+  assign pixel_data = {head, beat_data};
 
 endmodule
