@@ -44,6 +44,12 @@ module cvb
     .reset_out_n (release_n)
   );
 
+  // every stage of the chain must be released, since a short reset leaves the
+  // partitions in reset after the top's own copy has risen again
+  logic levels_released_n;
+
+  assign levels_released_n = partition_reset_n & release_n;
+
   // a copy of the top's stage that gates feat_ready alone, so the port path does not carry the reset tree
   logic reset_port_n;
 
@@ -82,7 +88,7 @@ module cvb
   cvb_parser u_parser (
     .clk            (clk),
     .reset_n        (reset_n),
-    .release_n      (release_n),
+    .release_n      (levels_released_n),
     .reset_port_n   (reset_port_n),
     .scan_en        (scan_en),
     .feat_valid     (feat_valid),
