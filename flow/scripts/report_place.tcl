@@ -31,3 +31,16 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   >> $report
+
+# A setup repair of the placed netlist in memory, not saved, tells a path
+# that buffering mends from one that the logic must change for.
+if { $corner eq "slow" } {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -repair_tns 100
+  estimate_parasitics -placement
+  puts "after a trial setup repair, not saved"
+  report_worst_slack -max
+  report_tns -max
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $::env(REPORTS_DIR)/3_place_slow_repaired.rpt
+}
