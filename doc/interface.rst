@@ -104,7 +104,10 @@ copies the pending configuration into the half's configuration set, and
 pixels ``0`` to ``W-1`` of the payload become the strip's pixels. Pixels from
 ``W`` on are consumed and dropped, and when ``N < W`` the missing pixels read
 as zero. The strip's first column ``xs`` is 0 when ``row_start`` is set and
-otherwise the previous strip's ``xs`` plus that strip's width.
+otherwise the previous strip's ``xs`` plus that strip's width. The first left
+header after a reset starts a row whether ``row_start`` is set or not. The
+``row_start`` bit of other packet types is ignored. A left packet is complete
+at its last payload beat.
 
 Right packet. Each pixel is appended to the right ring as the next right
 pixel of the current row. A right pixel is written only into a ring slot that
