@@ -104,8 +104,9 @@ copies the pending configuration into the half's configuration set, and
 pixels ``0`` to ``W-1`` of the payload become the strip's pixels. Pixels from
 ``W`` on are consumed and dropped, and when ``N < W`` the missing pixels read
 as zero. The strip's first column ``xs`` is 0 when ``row_start`` is set and
-otherwise the previous strip's ``xs`` plus that strip's width. The first left
-header after a reset starts a row whether ``row_start`` is set or not. The
+otherwise the previous strip's ``xs`` plus that strip's width. A reset also starts
+a row: until the first left header with ``row_start``, column 0 is the first
+right pixel after the reset, and the first strip's ``xs`` is 0. The
 ``row_start`` bit of other packet types is ignored. A left packet is complete
 at its last payload beat.
 
