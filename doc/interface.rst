@@ -128,7 +128,7 @@ Output stream
 A strip leaves as ``B * 8 * ceil(W / 2)`` beats, 1,024 at ``UNITS = 16`` and
 ``W = 64``, in this order:
 
-.. code-block:: none
+.. code-block:: text
 
    for block b in 0 .. B-1                 (disparities 16b .. 16b+15)
      for group g in 0 .. 7
@@ -292,7 +292,9 @@ Cost-volume writer ``cvb_writer``
 Port                                    Dir    Edge     Meaning
 ======================================= ====== ======== ======================================
 ``clk``, ``rst_n``                      in     west     clock, reset copy from the top
-``scan_en``, ``scan_in[15:0]``          in     west     scan
+``scan_en``                             in     west     scan shift enable
+``scan_in[15:0]``                       in     west,    scan segment inputs, level with
+                                               south    ``u_tile3``'s ``scan_out``
 ``scan_out[15:0]``                      out    south    scan segment outputs
 ``word0_*`` to ``word3_*``              in     west     the tiles' ``word_*``, each at its
                                                         tile's height

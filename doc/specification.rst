@@ -58,7 +58,7 @@ for ``c < 0``. For a strip that starts at column ``xs``, with width ``W``,
 offset ``O``, scale ``a`` and shift ``s``, the cost of strip column ``i``
 (0 to ``W-1``), group ``g`` and disparity ``d`` (0 to ``D-1``) is
 
-.. code-block:: none
+.. code-block:: text
 
    S = sum over m = 0..3 of L(xs+i)[4g+m] * R(xs+i-d-O)[4g+m]       (signed, 18 bits)
    P = S * a                                                        (a unsigned, 0..255)
@@ -177,7 +177,7 @@ and 20 a word spans two tiles.
 Each of the eight banks holds two ``fakeram_256x128`` SRAMs, one for each
 cost half. A word of strip column ``i``, group ``g`` and block ``b`` goes to
 
-.. code-block:: none
+.. code-block:: text
 
    m       = B * i + b
    bank    = m mod 8

@@ -85,7 +85,9 @@ switch $::env(DESIGN_NAME) {
       place_on_edge [list word${tile}_*] west [expr { $tile / 4.0 + 0.04 }] \
         [expr { $tile / 4.0 + 0.21 }]
     }
-    place_on_edge {stall config_* clk rst_n scan_en scan_in*} west 0.47 0.53
+    place_on_edge {stall config_* clk rst_n scan_en} west 0.47 0.53
+    # the chains arrive from the south-east corner of the southern tile
+    place_on_edge {scan_in*} west 0.965 0.995
     place_on_edge {cost_*} east 0.15 0.85
     place_on_edge {scan_out*} south 0.01 0.07
   }
