@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work began.
 Each row below is a fault that was shown with a concrete case, the fix taken
 into the specification, and the test or run that covers it. Rows D1 to D2
 come from a second reading of the plan, and rows S1 to S2 were found while the
-specification was written. A row's status names the run that last showed the
-outcome.
+specification was written. A row's status names the commit at which the
+covering run last showed the outcome. Bench runs are those of the sign-off
+testbench (``tb/cvb_tb.sv``), run by ``signoff run signoff/cvb.toml --only
+bench``.
 
 Findings
 --------
@@ -31,15 +33,15 @@ Findings
        never held. Tiles and writer take the set in the strip's first step,
        and the writer keeps a record per cost half.
      - bench run ``config``
-     - not yet run
+     - passes, ``664e3ba``
    * - R2
      - A one-cycle reset during a long stall misses clock-gated registers, and
        held words land in the first strip after the reset.
      - high
      - Every clock-gate enable includes the level's reset copy, and ``stall``
        is low while the writer is in reset.
-     - bench run ``reset_stall``
-     - not yet run
+     - bench run ``stall_reset``
+     - passes, ``664e3ba``
    * - R3
      - At ``UNITS = 20`` a strip of 80 disparities does not fit a 32 KB half,
        five words a step need ten banks under the plan's bank map, and at
@@ -52,7 +54,7 @@ Findings
        20.
      - elaboration and a short run at 12 and 20 (project script
        ``scripts/units_check.sh``), sign-off bench at 16
-     - not yet run
+     - passes at 12 and 20, ``664e3ba``
    * - R4
      - At a large offset a right segment overwrites the ring slot that the
        running strip still reads, and a row change does the same.
@@ -61,7 +63,7 @@ Findings
        written only into a slot that no live strip needs, and ``feat_ready``
        holds it otherwise. The offset is limited to ``257 - D``.
      - bench run ``offset``
-     - not yet run
+     - passes, ``664e3ba``
    * - R5
      - A narrow strip reads and writes one single-port line SRAM in the same
        cycle.
@@ -69,7 +71,7 @@ Findings
      - Reads only in the first cycle of a step that is not held, writes only
        in a cycle without a read of that SRAM. An RTL assertion checks it.
      - bench run ``narrow`` with the RTL assertion
-     - not yet run
+     - passes, ``664e3ba``
    * - R6
      - ``feat_ready`` and ``cost_valid`` from registers reset by the level's
        copy still accept or offer a beat in the first cycle of reset.
@@ -78,7 +80,7 @@ Findings
        the writer's. The outcome of a beat in each cycle around a reset is
        stated in the interface manual.
      - bench run ``reset``
-     - not yet run
+     - passes, ``664e3ba``
    * - R7
      - The top's 1.5% share of IR drop cannot close over the line SRAMs, and
        the top grid never reached their M4 supply pins.
@@ -118,7 +120,7 @@ Findings
      - Disparity-major at word granularity, with the byte order given exactly
        in the interface manual.
      - every bench run checks the order
-     - not yet run
+     - passes, ``664e3ba``
    * - R12
      - The plan's outlines assume 0.10 um2 a cell, which leaves too little
        once scan flip-flops are counted.
@@ -126,7 +128,7 @@ Findings
      - Outlines are set from the first full-size synthesis with scan
        flip-flops counted.
      - trial synthesis record
-     - not yet run
+     - recorded in "Trial synthesis"
    * - D1
      - At strip width 16 and offset 0 the segment-addressed ring holds only 64
        pixels while strip ``k`` needs 79, so segment ``k`` overwrites
@@ -137,7 +139,7 @@ Findings
        write rule protects every live strip, the loaded one as well as the
        running one.
      - bench run ``narrow``
-     - not yet run
+     - passes, ``664e3ba``
    * - D2
      - With slow ``cost_ready`` four strips are live. The writer switched to
        strip ``k + 2``'s width while the reader was still sending strip ``k``
@@ -147,7 +149,7 @@ Findings
        records, and copies a set into a record only when that half's new
        strip has been written completely, which needs the old one read out.
      - bench run ``slow_reader``
-     - not yet run
+     - passes, ``664e3ba``
    * - S1
      - A configuration packet held while both sets are in use (the plan's R1
        fix) makes configuration wait on the correlation for no gain, and the
@@ -156,7 +158,7 @@ Findings
      - The pending configuration is copied at the left header, and
        configuration packets are never held.
      - bench run ``config``
-     - not yet run
+     - passes, ``664e3ba``
    * - S2
      - The latency from left line read to bank write is internal, and the
        sign-off bench may not look inside the design.
@@ -165,4 +167,4 @@ Findings
        bench derives the latency from the first beat of a strip that starts
        with the block idle.
      - bench run ``workload`` (``FIGURE latency_cycles``)
-     - not yet run
+     - 14 cycles, ``664e3ba``
