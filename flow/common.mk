@@ -31,3 +31,18 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SCAN_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+
+# clock tree, then repair against the constraints read again after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CONSTRAINTS_SDC = $(abspath $(FLOW_SCRIPTS)/../../constraints)/$(DESIGN_NAME)_func.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing and fill, fillers only because decap cells added after routing can
+# break spacing to the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -63,6 +63,66 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_place_rule,$(level))))
 .PHONY: place
 place: $(FLOW_LEVELS:%=place-%)
 
+# Later stages and what each reads besides the stage before it. A stage whose
+# inputs changed loses its database or log, so the flow redoes it and all
+# after it. Placement is never redone here.
+FLOW_LATER_INPUTS = \
+	4_1_cts.odb:flow/scripts/cts.tcl,flow/scripts/post_cts.tcl,flow/common.mk,flow/$(1)/config.mk,constraints/$(1)_func.sdc,constraints/$(1)_ports.sdc,tools/pnr/pnr.mk \
+	6_report.log:flow/scripts/final_report.tcl
+
+flow_later_make = $(call flow_make,$(1),$(OPENROAD_EXE)) \
+	$(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(call flow_results,$(1))/$(file))
+
+define flow_later_rule
+.PHONY: route-$(1) final-$(1) views-$(1) signoff-$(1)
+route-$(1):
+	test -f $(call flow_results,$(1))/3_place.odb
+	for entry in $(call FLOW_LATER_INPUTS,$(1)); do \
+		stage=$$$${entry%%:*}; \
+		stamp=$(call flow_results,$(1))/$$$${stage%.*}.later; \
+		cat $$$$(echo $$$${entry#*:} | tr , ' ') | sha256sum > $$$$stamp.new; \
+		if ! cmp -s $$$$stamp.new $$$$stamp; then \
+			rm -f $(call flow_results,$(1))/$$$$stage $(FLOW_WORK)/$(1)/logs/asap7/$(1)/base/$$$$stage; \
+		fi; \
+		mv $$$$stamp.new $$$$stamp; \
+	done
+	$(call flow_later_make,$(1)) route
+
+# routed database, DEF, extraction, GDS and the final report, then a picture
+final-$(1): route-$(1)
+	$(call flow_later_make,$(1)) finish
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1),$(FLOW_PICTURE_EXE)) run \
+		RUN_SCRIPT=$(abspath flow/scripts/route_picture.tcl) RUN_LOG_NAME_STEM=route_picture
+	mkdir -p runs/pictures
+	cp $(call flow_reports,$(1))/6_final.png runs/pictures/$(1)_route.png
+
+# Views for the top from the final database, each corner in a session of its
+# own. The driving cells of the constraints name the slow library and would
+# be counted into every arc, so they are left out.
+views-$(1):
+	test -f $(call flow_results,$(1))/6_final.odb -a -f $(call flow_results,$(1))/6_final.spef
+	rm -rf $(FLOW_WORK)/abstract/$(1)
+	mkdir -p $(FLOW_WORK)/abstract/$(1)
+	for sdc in $(1)_func.sdc $(1)_ports.sdc; do \
+		sed '/^set_driving_cell/d' constraints/$$$$sdc > $(FLOW_WORK)/abstract/$(1)/$$$$sdc; \
+	done
+	echo $(call flow_results,$(1))/6_final.odb > $(FLOW_WORK)/abstract/$(1)/source.txt
+	$(call flow_make,$(1),$(OPENROAD_EXE)) run RUN_SCRIPT=$(abspath flow/scripts/abstract_lef.tcl) \
+		RUN_LOG_NAME_STEM=views_lef ABSTRACT_DIR=$(FLOW_WORK)/abstract/$(1) \
+		ABSTRACT_DATABASE=$(call flow_results,$(1))/6_final.odb
+	for corner in slow typical fast; do \
+		$(call flow_make,$(1),$(OPENROAD_EXE)) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) \
+			RUN_LOG_NAME_STEM=views_$$$$corner VIEW_CORNER=$$$$corner \
+			VIEW_SDC=$(FLOW_WORK)/abstract/$(1)/$(1)_func.sdc VIEW_DIR=$(FLOW_WORK)/abstract/$(1) || exit 1; \
+	done
+
+# the whole sign-off of the routed partition, one run on the machine at a time
+signoff-$(1):
+	! pgrep -f "signoff run" > /dev/null || { echo "another sign-off is running"; exit 1; }
+	signoff run signoff/$(1).toml --out build/signoff/$(1)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_later_rule,$(level))))
+
 # floorplan and scan check of each placed partition, and of a bad layout that it must refuse
 FLOW_CHECK_LEFS := $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
 	fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)

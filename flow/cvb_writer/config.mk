@@ -17,3 +17,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export SRAM_STRAP_PITCH = 2.4
+
+# the kit has no layout of the cost SRAM, which sign-off takes as a black box
+export GDS_ALLOW_EMPTY = fakeram_256x128
