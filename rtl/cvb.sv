@@ -123,9 +123,8 @@ module cvb
   logic [5:0]        right_address;
   logic              slice_load;
   logic              slice_half;
-  logic [1:0]        slice_sram;
-  logic              slice_left_keep;
-  logic              slice_right_keep;
+  logic [1:0][GROUPS-1:0] slice_left_select;
+  logic [3:0][GROUPS-1:0] slice_right_select;
   logic              slice_valid;
   logic [5:0]        slice_column;
   logic [2:0]        slice_group;
@@ -167,9 +166,8 @@ module cvb
     .right_address       (right_address),
     .slice_load          (slice_load),
     .slice_half          (slice_half),
-    .slice_sram          (slice_sram),
-    .slice_left_keep     (slice_left_keep),
-    .slice_right_keep    (slice_right_keep),
+    .slice_left_select   (slice_left_select),
+    .slice_right_select  (slice_right_select),
     .slice_valid         (slice_valid),
     .slice_column        (slice_column),
     .slice_group         (slice_group),
@@ -228,9 +226,8 @@ module cvb
     .held             (held),
     .slice_load       (slice_load),
     .slice_half       (slice_half),
-    .slice_sram       (slice_sram),
-    .slice_left_keep  (slice_left_keep),
-    .slice_right_keep (slice_right_keep),
+    .slice_left_select  (slice_left_select),
+    .slice_right_select (slice_right_select),
     .slice_valid      (slice_valid),
     .slice_column     (slice_column),
     .slice_group      (slice_group),

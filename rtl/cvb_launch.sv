@@ -8,9 +8,8 @@ module cvb_launch
 
   input  logic                    slice_load,
   input  logic                    slice_half,
-  input  logic [1:0]              slice_sram,
-  input  logic                    slice_left_keep,
-  input  logic                    slice_right_keep,
+  input  logic [1:0][GROUPS-1:0]  slice_left_select,
+  input  logic [3:0][GROUPS-1:0]  slice_right_select,
   input  logic                    slice_valid,
   input  logic [5:0]              slice_column,
   input  logic [2:0]              slice_group,
@@ -29,8 +28,8 @@ module cvb_launch
 );
 
   // group select into the slice registers
-  logic [255:0] left_word;
-  logic [255:0] right_word;
+  logic [31:0]  left_selected;
+  logic [31:0]  right_selected;
   logic         slice_clock;
   logic [31:0]  left_slice_q;
   logic [31:0]  right_slice_q;
@@ -42,8 +41,18 @@ module cvb_launch
   logic         slice_pending;
   logic         launch;
 
-  assign left_word = left_data[slice_half];
-  assign right_word = right_data[slice_sram];
+  always_comb begin
+    left_selected = '0;
+    right_selected = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int h = 0; h < 2; h++) begin
+        left_selected = left_selected | (left_data[h][32 * g +: 32] & {32{slice_left_select[h][g]}});
+      end
+      for (int r = 0; r < 4; r++) begin
+        right_selected = right_selected | (right_data[r][32 * g +: 32] & {32{slice_right_select[r][g]}});
+      end
+    end
+  end
 
   cvb_clock_gate u_slice_gate (
     .clk         (clk),
@@ -53,8 +62,8 @@ module cvb_launch
   );
 
   always_ff @(posedge slice_clock) begin
-    left_slice_q <= left_word[32 * slice_group +: 32] & {32{slice_left_keep}};
-    right_slice_q <= right_word[32 * slice_group +: 32] & {32{slice_right_keep}};
+    left_slice_q <= left_selected;
+    right_slice_q <= right_selected;
     valid_q <= slice_valid;
     column_q <= slice_column;
     group_q <= slice_group;

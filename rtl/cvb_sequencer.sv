@@ -34,9 +34,8 @@ module cvb_sequencer
 
   output logic        slice_load,
   output logic        slice_half,
-  output logic [1:0]  slice_sram,
-  output logic        slice_left_keep,
-  output logic        slice_right_keep,
+  output logic [1:0][GROUPS-1:0] slice_left_select,
+  output logic [3:0][GROUPS-1:0] slice_right_select,
   output logic        slice_valid,
   output logic [5:0]  slice_column,
   output logic [2:0]  slice_group,
@@ -284,8 +283,8 @@ module cvb_sequencer
   logic        step_clock;
   logic        left_keep;
   logic        right_keep;
-  logic        read_left_keep;
-  logic        read_right_keep;
+  logic [1:0][GROUPS-1:0] read_left_select;
+  logic [3:0][GROUPS-1:0] read_right_select;
   logic        read_last;
 
   assign read_cycle = active & ~phase & ~held;
@@ -317,8 +316,8 @@ module cvb_sequencer
       run_count <= 7'd0;
       run_first_sequence <= 8'd0;
       run_first_column <= 10'd0;
-      read_left_keep <= 1'b0;
-      read_right_keep <= 1'b0;
+      read_left_select <= '0;
+      read_right_select <= '0;
       read_last <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
@@ -338,8 +337,8 @@ module cvb_sequencer
     end else if (read_cycle) begin
       phase <= 1'b1;
       first_step <= 1'b0;
-      read_left_keep <= left_keep;
-      read_right_keep <= right_keep;
+      read_left_select <= left_select;
+      read_right_select <= right_select;
       read_last <= last_step;
     end else if (advance) begin
       phase <= 1'b0;
@@ -382,12 +381,25 @@ module cvb_sequencer
 
   assign right_address = right_sequence[5:0];
 
+  // The group select after the read is an AND-OR of one-hot registers, so
+  // no decode of half, SRAM, group and mask sits between the SRAM output
+  // and the slice registers.
+  logic [1:0][GROUPS-1:0] left_select;
+  logic [3:0][GROUPS-1:0] right_select;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    assign left_select[0][g] = left_keep & ~run_half & (group == 3'(g));
+    assign left_select[1][g] = left_keep & run_half & (group == 3'(g));
+    for (genvar r = 0; r < 4; r++) begin : g_right
+      assign right_select[r][g] = right_keep & (right_sequence[7:6] == 2'(r)) & (group == 3'(g));
+    end
+  end
+
   // group select stage, with the read data of this step
   assign slice_load = advance;
   assign slice_half = run_half;
-  assign slice_sram = right_sequence[7:6];
-  assign slice_left_keep = read_left_keep;
-  assign slice_right_keep = read_right_keep;
+  assign slice_left_select = read_left_select;
+  assign slice_right_select = read_right_select;
   assign slice_valid = left_valid;
   assign slice_column = left_column;
   assign slice_group = group;
