@@ -13,4 +13,7 @@ cvb_tile     3973f3d   synthesis     -65.6     -7,095     n/a    n/a      n/a   
 cvb_tile     8aba6a2   synthesis     -26.5     -333       n/a    n/a      n/a   2,757.4
 cvb_writer   8aba6a2   synthesis     -70.4     -1,254     n/a    n/a      n/a   24,039.2
 cvb          8aba6a2   synthesis     +7.9      0          n/a    n/a      n/a   9,841.2
+cvb_tile     664e3ba   placement     +3.7      0          +14.2  n/a      n/a   3,076
+cvb_writer   d63d203   placement     -169.2    -1,367     +40.0  n/a      n/a   25,279
+cvb          1b7e0b6   placement     -11.2     -84.5      n/a    n/a      n/a   81,649
 ============ ========= ============= ========= ========== ====== ======== ===== ==========

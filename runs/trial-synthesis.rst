@@ -150,11 +150,10 @@ UNITS   cvb_tile  cvb_writer  cvb    Total
 
 The totals count four tiles. By synthesized cells alone, 20 lies nearest the
 specified 126,000. ``UNITS`` stays at 16 for three reasons. The requirement
-counts cells as placed, and at 16 the placed partitions already hold 21,964
-(tile), 16,116 (writer) and 9,440 (top) cells before the clock tree and hold
-repair (see "Placement of cvb_tile", "Placement of cvb_writer" and
-"Placement of cvb"), 113,412 in all, which those steps bring near 126,000,
-while the same growth at 20 gives about 140,000. At 20 the widest strip is
+counts cells as placed, and at 16 the placed levels already hold 20,837
+(each tile), 16,559 (writer) and 9,465 (top) cells before the clock tree and
+hold repair (see "Placement of the trial netlist"), 109,372 in all, which
+those steps bring toward 126,000, while the same growth at 20 gives about 140,000. At 20 the widest strip is
 51 pixels and a strip takes 2,080 cycles, so the signed-off throughput goal of
 2,040 cycles per 64-pixel strip could not be met. And 16 is the value that
 the pipeline, the bank map and the outlines were planned for.
