@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Checks of every landing: the RTL sign-off groups at every level, the
-# partitions through placement with their own checks, equivalence of the
-# placed netlists, and early sign-off at every level.
 set -u
 cd "$(dirname "$0")/.."
 
