@@ -46,3 +46,17 @@ export BUMP_SIZE = 16
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
+
+# clock tree, with the line SRAMs hung on the register tree after it
+export LINE_SRAM = fakeram7_64x256
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export INSERTION_DIR ?= $(LEVEL_DIR)/../../build/flow/cvb/insertion
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
+
+# GDS merge, with the partitions' own routed GDS
+PARTITION_RESULTS ?= $(LEVEL_DIR)/../../build/flow
+export ADDITIONAL_GDS = $(foreach level,cvb_tile cvb_writer,$(PARTITION_RESULTS)/$(level)/results/asap7/$(level)/base/6_final.gds)

@@ -17,7 +17,7 @@ abstract_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/cvb/config.mk) WORK_HOME=$(TOP_WORK) \
 	SYNTH_HOME=$(FLOW_SYNTH) NUM_CORES=$(FLOW_THREADS) PARTITION_VIEWS=$(ABSTRACT_WORK) \
-	$(if $(FLOW_DONT_USE),DONT_USE_CELLS='$(FLOW_DONT_USE)')
+	INSERTION_DIR=$(TOP_WORK)/insertion $(if $(FLOW_DONT_USE),DONT_USE_CELLS='$(FLOW_DONT_USE)')
 
 # Partition views: the LEF from the newest database, and the timing views
 # only from a placed one, each corner in a session of its own. Sign-off
@@ -78,3 +78,48 @@ place-cvb: floorplan-cvb
 		RUN_SCRIPT=$(abspath flow/scripts/top_picture.tcl) RUN_LOG_NAME_STEM=picture
 	cp $(TOP_REPORTS)/3_place_die.png $(TOP_PICTURES)/cvb_place_die.png
 	cp $(TOP_REPORTS)/3_place_west.png $(TOP_PICTURES)/cvb_place_west.png
+
+# Clock tree, repair and routing of the placed top. Every run starts again
+# from the placed database, so that a changed hook or view always counts.
+top_later_make = $(top_make) OPENROAD_EXE=$(OPENROAD_EXE) \
+	$(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(TOP_RESULTS)/$(file))
+
+# Mean insertion delay of each partition's registers on its own newest tree,
+# which the top's post-tree hook aligns the partition clock pins to.
+tree_database = $(call newest,$(1),6_final 5_route 4_cts)
+
+.PHONY: insertion-cvb $(PARTITIONS:%=insertion-%)
+insertion-cvb: $(PARTITIONS:%=insertion-%)
+
+$(PARTITIONS:%=insertion-%): insertion-%:
+	test -n "$(call tree_database,$*)" || { echo "no clock tree of $* in $(FLOW_WORK)/$*"; exit 1; }
+	mkdir -p $(TOP_WORK)/insertion
+	sed '/^set_driving_cell/d' $(basename $(call tree_database,$*)).sdc > $(TOP_WORK)/insertion/$*.sdc
+	$(call abstract_make,$*) ABSTRACT_DATABASE=$(call tree_database,$*) \
+		ABSTRACT_SDC=$(TOP_WORK)/insertion/$*.sdc INSERTION_FILE=$(TOP_WORK)/insertion/$*.txt \
+		RUN_SCRIPT=$(abspath flow/scripts/abstract_insertion.tcl) RUN_LOG_NAME_STEM=insertion
+
+.PHONY: route-cvb final-cvb signoff-cvb
+route-cvb: insertion-cvb
+	test -f $(TOP_RESULTS)/3_place.odb
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_RESULTS)/route.guide
+	rm -f $(TOP_WORK)/logs/asap7/cvb/base/4_* $(TOP_WORK)/logs/asap7/cvb/base/5_* \
+		$(TOP_WORK)/logs/asap7/cvb/base/6_*
+	$(top_later_make) route
+
+# Final database and DEF, extraction and report, the GDS merged with the
+# partitions' GDS, and a picture.
+final-cvb:
+	test -f $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/6_* $(TOP_WORK)/logs/asap7/cvb/base/6_*
+	$(top_later_make) $(foreach file,4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb \
+		5_route.sdc,-o $(TOP_RESULTS)/$(file)) finish
+	QT_QPA_PLATFORM=offscreen $(top_make) OPENROAD_EXE=$(FLOW_PICTURE_EXE) run \
+		RUN_SCRIPT=$(abspath flow/scripts/top_route_picture.tcl) RUN_LOG_NAME_STEM=route_picture
+	mkdir -p $(TOP_PICTURES)
+	cp $(TOP_REPORTS)/6_final.png $(TOP_PICTURES)/cvb_route.png
+
+# the whole sign-off of the top, one run on the machine at a time
+signoff-cvb:
+	! pgrep -f "signoff run" > /dev/null || { echo "another sign-off is running"; exit 1; }
+	signoff run signoff/cvb.toml --out build/signoff/cvb
