@@ -6,8 +6,8 @@ FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: checks check-cases
-checks: check-flat-timing check-budgets
-check-cases: check-flat-timing-cases check-budgets-cases
+checks: check-flat-timing check-budgets check-latency check-scan check-reset
+check-cases: check-flat-timing-cases check-budgets-cases check-latency-cases check-scan-cases check-reset-cases
 
 # flat timing of the top with every partition, in both modes at both corners
 .PHONY: check-flat-inputs check-flat-timing check-flat-timing-cases
@@ -71,3 +71,83 @@ check-budgets-cases: check-budgets-inputs
 	! python3 scripts/budget_correlation.py $(CHECK_DIR)/budgets-bad > $(CHECK_DIR)/budgets-bad/report.txt
 	grep -q 'u_tile0/left_step setup budget' $(CHECK_DIR)/budgets-bad/budget_failures.txt
 	@echo "budget correlation refused tests/cases/cvb_tile_loose_budget.sdc"
+
+# gate-level simulations of the flat netlist, with the kit's cell models
+SIM_DIR := $(CHECK_DIR)/sim
+SIM_MODELS := $(abspath models/fakeram7_64x256.sv models/fakeram_256x128.sv)
+gate_files = $(abspath $(SIM_DIR)/cells.v) $(SIM_MODELS) $$(cat $(abspath $(FLAT_DIR)/netlists.f))
+
+.PHONY: check-cell-models
+check-cell-models:
+	mkdir -p $(SIM_DIR)
+	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(SIM_DIR)/cells.v
+
+# every scan chain through all levels, traced and then shifted
+.PHONY: check-scan check-scan-cases
+check-scan: check-flat-inputs check-cell-models
+	python3 scripts/scan_chains.py $(SIM_DIR)/chains.svh $$(cat $(FLAT_DIR)/netlists.f)
+	cd $(SIM_DIR) && $(CHECK_GATE_SIMULATOR) -I . $(gate_files) $(abspath scripts/scan_shift_tb.sv) \
+		$(call check_sim_top,scan_shift_tb) > shift.log 2>&1 || { grep -v warning shift.log | tail -20; exit 1; }
+	grep '^SHIFT' $(SIM_DIR)/shift.log
+	@echo "scan shift: 16 chains shifted through every level"
+
+# A writer netlist with one scan input tied low must be refused by the trace,
+# and by the shift against the chains of the intact netlists.
+check-scan-cases: check-scan
+	rm -rf $(CHECK_DIR)/scan-bad
+	mkdir -p $(CHECK_DIR)/scan-bad
+	sed -f tests/cases/scan_break.sed $$(grep -m1 cvb_writer $(FLAT_DIR)/netlists.f) > $(CHECK_DIR)/scan-bad/cvb_writer.v
+	! cmp -s $$(grep -m1 cvb_writer $(FLAT_DIR)/netlists.f) $(CHECK_DIR)/scan-bad/cvb_writer.v
+	grep -v cvb_writer $(FLAT_DIR)/netlists.f > $(CHECK_DIR)/scan-bad/netlists.f
+	echo $(abspath $(CHECK_DIR)/scan-bad/cvb_writer.v) >> $(CHECK_DIR)/scan-bad/netlists.f
+	! python3 scripts/scan_chains.py $(CHECK_DIR)/scan-bad/chains.svh $$(cat $(CHECK_DIR)/scan-bad/netlists.f) \
+		> $(CHECK_DIR)/scan-bad/trace.txt
+	grep 'FAIL, chain .* has 0 next elements' $(CHECK_DIR)/scan-bad/trace.txt
+	cp $(SIM_DIR)/chains.svh $(CHECK_DIR)/scan-bad/
+	! (cd $(CHECK_DIR)/scan-bad && $(CHECK_GATE_SIMULATOR) -I . $(abspath $(SIM_DIR)/cells.v) $(SIM_MODELS) \
+		$$(cat netlists.f) $(abspath scripts/scan_shift_tb.sv) $(call check_sim_top,scan_shift_tb) > shift.log 2>&1)
+	grep -E '^SHIFT chain [0-9]+ .* errors [1-9]' $(CHECK_DIR)/scan-bad/shift.log
+	@echo "scan shift refused tests/cases/scan_break.sed"
+
+# left line read to cost bank write on the flat netlist, from a short stream
+LATENCY_STREAM := tests/cases/latency_stream.hex
+
+.PHONY: check-latency check-latency-cases
+check-latency: check-flat-inputs check-cell-models
+	mkdir -p $(CHECK_DIR)/latency
+	cp $(LATENCY_STREAM) $(CHECK_DIR)/latency/stream.hex
+	cd $(CHECK_DIR)/latency && $(CHECK_GATE_SIMULATOR) $(gate_files) $(abspath scripts/latency_tb.sv) \
+		$(call check_sim_top,latency_tb) +beats=$$(wc -l < stream.hex) > latency.log 2>&1 \
+		|| { grep -v warning latency.log | tail -20; exit 1; }
+	grep -E '^(first|LATENCY)' $(CHECK_DIR)/latency/latency.log
+
+# A stream without right pixels starts no strip, so nothing can be measured.
+check-latency-cases:
+	! $(MAKE) --no-print-directory -f scripts/checks.mk check-latency CHECK_DIR=$(CHECK_DIR)/latency-bad \
+		LATENCY_STREAM=tests/cases/latency_no_right.hex FLAT_DIR=$(FLAT_DIR) SIM_DIR=$(SIM_DIR) \
+		> $(CHECK_DIR)/latency-bad.txt 2>&1
+	grep 'LATENCY not measured' $(CHECK_DIR)/latency-bad.txt
+	@echo "latency refused tests/cases/latency_no_right.hex"
+
+# RTL from unknown values: no control output unknown once reset has acted
+RESET_DIR := $(CHECK_DIR)/reset
+rtl_files_of = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' < designs/$(1).json)
+
+.PHONY: check-reset check-reset-cases
+check-reset:
+	rm -rf $(RESET_DIR)
+	mkdir -p $(RESET_DIR)
+	cp -r rtl models $(RESET_DIR)/
+	$(if $(RESET_PATCH),patch -d $(RESET_DIR) -p1 < $(RESET_PATCH))
+	cp $(LATENCY_STREAM) $(RESET_DIR)/stream.hex
+	cd $(RESET_DIR) && $(CHECK_SIMULATOR) $(call rtl_files_of,cvb) models/*.sv $(abspath scripts/reset_x_tb.sv) \
+		$(call check_sim_top,reset_x_tb) +beats=$$(wc -l < stream.hex) > reset.log 2>&1 \
+		|| { grep -v warning reset.log | tail -20; exit 1; }
+	grep '^RESET' $(RESET_DIR)/reset.log
+
+# a writer whose full flags are not reset must be refused
+check-reset-cases:
+	! $(MAKE) --no-print-directory -f scripts/checks.mk check-reset RESET_DIR=$(CHECK_DIR)/reset-bad \
+		RESET_PATCH=tests/cases/reset_x_full_unreset.patch > $(CHECK_DIR)/reset-bad.txt 2>&1
+	grep 'cost_valid is x' $(CHECK_DIR)/reset-bad/reset.log
+	@echo "the reset check refused tests/cases/reset_x_full_unreset.patch"

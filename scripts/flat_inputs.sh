@@ -68,4 +68,5 @@ TCL
 done
 
 mv $inputs.new $inputs
+sed -n 's/^set netlist(\(cvb\|cvb_tile\|cvb_writer\)) //p' $inputs > $out/netlists.f
 grep -E 'stage|source' $inputs
