@@ -15,6 +15,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(call partition
 # floorplan
 export TOP_MARGIN = 0.54
 export SRAM_CHANNEL = 18
+export SRAM_STACK_GAP = 0.288
 export LAUNCH_STRIP = 14
 export WRITER_CHANNEL = 3
 export EAST_STRIP = 14
@@ -51,6 +52,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
 export LINE_SRAM = fakeram7_64x256
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export INSERTION_DIR ?= $(LEVEL_DIR)/../../build/flow/cvb/insertion
 
 # final report

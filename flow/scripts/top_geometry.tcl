@@ -97,8 +97,12 @@ for { set tile 0 } { $tile < 4 } { incr tile } {
   lappend tile_ys [snap $y $m4_pitch 0 round]
 }
 
-# SRAM stack in the middle of the core height, the three of a column abutting
-set stack_height [expr { 3 * $sram_height }]
+# SRAM stack in the middle of the core height. Abutting SRAMs left the
+# router no way into the lowest pin of the upper one, 48 nm above the
+# obstruction of the lower one, so the three of a column stand a few M4
+# tracks apart.
+set sram_pitch [expr { $sram_height + [snap $::env(SRAM_STACK_GAP) $m4_pitch 0 ceil] }]
+set stack_height [expr { 2 * $sram_pitch + $sram_height }]
 set stack_y [snap [expr { $core_bottom + ($core_height - $stack_height) / 2.0 }] $m4_pitch \
   [expr { $track_offset - $sram_pin_y }] round]
 

@@ -17,7 +17,7 @@ place_fixed $writer $writer_x $writer_y R0
 set sram_rows [list [lrange $srams 2 3] [lrange $srams 0 1] [lrange $srams 4 5]]
 set row 0
 foreach pair $sram_rows {
-  set y [expr { $stack_y + (2 - $row) * $sram_height }]
+  set y [expr { $stack_y + (2 - $row) * $sram_pitch }]
   place_fixed [lindex $pair 0] $sram_west_x $y MY
   place_fixed [lindex $pair 1] $sram_east_x $y R0
   incr row

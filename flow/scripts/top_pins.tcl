@@ -75,7 +75,7 @@ proc spread_ports { patterns edge layer_name low high } {
 # The feature wires cross the western SRAM column on M6, over the middle row
 # of the stack, which holds the left halves.
 spread_ports {feat_valid feat_ready feat_data*} west M6 \
-  [expr { $stack_y + $sram_height }] [expr { $stack_y + 2 * $sram_height }]
+  [expr { $stack_y + $sram_pitch }] [expr { $stack_y + $sram_pitch + $sram_height }]
 
 # cost ports level with the same pins of the writer, so each wire runs straight east
 set writer_master [$writer getMaster]

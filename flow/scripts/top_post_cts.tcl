@@ -123,13 +123,12 @@ foreach inst [$block getInsts] {
   close $file
   set pin [get_pins [$inst getName]/clk]
   set target [expr { $top_arrival - $insertion }]
-  set driver [[net_driver [[$inst findITerm clk] getNet]] getInst]
   lassign [box_centre [[$inst findITerm clk] getBBox]] pin_x pin_y
   set units [$block getDbUnitsPerMicron]
   set added 0
   set before [get_property $pin arrival_max_rise]
   while { [get_property $pin arrival_max_rise] < $target - 5.0 && $added < 12 } {
-    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pin \
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $pin \
       -location [list [expr { double($pin_x) / $units }] [expr { double($pin_y) / $units }]] \
       -buffer_name partition_clock_delay_$index -net_name partition_clock_delay_$index
     incr index
