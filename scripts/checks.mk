@@ -6,8 +6,8 @@ FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: checks check-cases
-checks: check-flat-timing check-budgets check-latency check-scan check-reset
-check-cases: check-flat-timing-cases check-budgets-cases check-latency-cases check-scan-cases check-reset-cases
+checks: check-flat-timing check-budgets check-latency check-scan check-reset check-figures
+check-cases: check-flat-timing-cases check-budgets-cases check-latency-cases check-scan-cases check-reset-cases check-figures-cases
 
 # flat timing of the top with every partition, in both modes at both corners
 .PHONY: check-flat-inputs check-flat-timing check-flat-timing-cases
@@ -133,7 +133,7 @@ check-latency-cases:
 RESET_DIR := $(CHECK_DIR)/reset
 rtl_files_of = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' < designs/$(1).json)
 
-.PHONY: check-reset check-reset-cases
+.PHONY: check-reset check-reset-cases check-figures-cases
 check-reset:
 	rm -rf $(RESET_DIR)
 	mkdir -p $(RESET_DIR)
@@ -151,3 +151,15 @@ check-reset-cases:
 		RESET_PATCH=tests/cases/reset_x_full_unreset.patch > $(CHECK_DIR)/reset-bad.txt 2>&1
 	grep 'cost_valid is x' $(CHECK_DIR)/reset-bad/reset.log
 	@echo "the reset check refused tests/cases/reset_x_full_unreset.patch"
+
+# SLVT share, utilization, channels, orientations, pin sides and IR drop
+.PHONY: check-figures check-figures-cases
+check-figures: check-flat-inputs
+	python3 scripts/design_figures.py $(FLAT_DIR)/netlists.f build/signoff
+
+# A top whose VDD drop leaves the tile 0.3% must be refused.
+check-figures-cases: check-flat-inputs
+	! python3 scripts/design_figures.py $(FLAT_DIR)/netlists.f tests/cases/figures_signoff \
+		> $(CHECK_DIR)/figures-bad.txt
+	grep -E '^IR drop VDD, top and cvb_tile .* MISSED' $(CHECK_DIR)/figures-bad.txt
+	@echo "design figures refused tests/cases/figures_signoff"
