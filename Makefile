@@ -35,6 +35,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call content_stamp,equiv-$(level),tools/e
 -include flow/flow.mk
 -include flow/cvb/cvb.mk
 include tools/tools.mk
+-include scripts/checks.mk
 
 # synthesis of each level on its own, the partitions as boxes in the top
 synth: $(foreach level,$(LEVELS),synth-$(level))
