@@ -10,7 +10,7 @@ miss and on any input that it cannot read. They were run at commit
 parasitics came from its finished sign-off run, the writer's and the top's
 from the flow's own extraction, because neither had a finished sign-off run.
 A first run, on the placed top with estimated parasitics and ideal clocks,
-gave the same latency and chain results.
+gave the same latency of 14 cycles, and every chain shifted there too.
 
 Method
 ------
