@@ -81,6 +81,16 @@ module cvb_writer
     .reset_out_n (reset_n)
   );
 
+  // a copy for cost_valid alone, placed at the east edge, so the port path
+  // does not cross the writer from the reset pin
+  logic port_reset_n;
+
+  cvb_reset_stage u_reset_port (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (port_reset_n)
+  );
+
   // tiles 1 to 3 repeat the tags of tile 0
   always_ff @(posedge clk) begin
     if (reset_n && word0_valid) begin
@@ -171,22 +181,23 @@ module cvb_writer
   );
 
   cvb_writer_output u_output (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .beat_first  (beat_first),
-    .beat_last   (beat_last),
-    .beat_width  (beat_width),
-    .beat_offset (beat_offset),
-    .room        (room),
-    .cost_valid  (cost_valid),
-    .cost_ready  (cost_ready),
-    .cost_data   (cost_data),
-    .cost_first  (cost_first),
-    .cost_last   (cost_last),
-    .cost_width  (cost_width),
-    .cost_offset (cost_offset)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .port_reset_n (port_reset_n),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .beat_first   (beat_first),
+    .beat_last    (beat_last),
+    .beat_width   (beat_width),
+    .beat_offset  (beat_offset),
+    .room         (room),
+    .cost_valid   (cost_valid),
+    .cost_ready   (cost_ready),
+    .cost_data    (cost_data),
+    .cost_first   (cost_first),
+    .cost_last    (cost_last),
+    .cost_width   (cost_width),
+    .cost_offset  (cost_offset)
   );
 
 endmodule

@@ -1,6 +1,7 @@
 module cvb_writer_output (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
   input  logic         beat_first,
@@ -20,7 +21,9 @@ module cvb_writer_output (
   localparam int BEAT_BITS = 256 + 1 + 1 + 7 + 8;
 
   logic [BEAT_BITS-1:0]      arriving;
-  logic [BEAT_BITS-1:0]      output_beat;
+  logic [BEAT_BITS-1:0]      next_beat;
+  logic [BEAT_BITS-3:0]      output_beat;
+  logic [1:0]                output_frame;
   logic                      output_valid;
   logic [1:0][BEAT_BITS-1:0] skid;
   logic [1:0]                skid_valid;
@@ -31,7 +34,9 @@ module cvb_writer_output (
   logic                      skid_pop;
   logic                      skid_empty;
 
-  assign arriving = {beat_offset, beat_width, beat_last, beat_first, beat_data};
+  // first and last are low whenever no beat arrives, so they are never
+  // unknown at the port after a reset
+  assign arriving = {beat_offset, beat_width, beat_last & beat_valid, beat_first & beat_valid, beat_data};
   assign skid_empty = skid_valid == 2'b00;
 
   // a read in flight needs a free place whatever cost_ready does, so three places are kept
@@ -50,9 +55,20 @@ module cvb_writer_output (
     end
   end
 
+  assign next_beat = skid_empty ? arriving : skid[skid_read];
+
   always_ff @(posedge clk) begin
     if (output_load) begin
-      output_beat <= skid_empty ? arriving : skid[skid_read];
+      output_beat <= {next_beat[BEAT_BITS-1:258], next_beat[255:0]};
+    end
+  end
+
+  // the framing bits take their reset value with cost_valid
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_frame <= 2'b00;
+    end else if (output_load) begin
+      output_frame <= next_beat[257:256];
     end
   end
 
@@ -90,8 +106,9 @@ module cvb_writer_output (
     end
   end
 
-  // cost_valid closes in the first cycle of reset
-  assign cost_valid = output_valid && reset_n;
-  assign {cost_offset, cost_width, cost_last, cost_first, cost_data} = output_beat;
+  // cost_valid closes in the first cycle of reset, from a reset copy of its own at the east edge
+  assign cost_valid = output_valid && port_reset_n;
+  assign {cost_offset, cost_width, cost_data} = output_beat;
+  assign {cost_last, cost_first} = output_frame;
 
 endmodule
