@@ -36,6 +36,7 @@ export SCAN_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export CONSTRAINTS_SDC = $(abspath $(FLOW_SCRIPTS)/../../constraints)/$(DESIGN_NAME)_func.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

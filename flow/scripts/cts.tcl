@@ -13,7 +13,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
     utl::error FLW 941 "macro [$inst getName] has no clock pin on a net"
   }
-  lappend ::sram_clock_pins [list $pin [[$pin getNet] getName]]
+  lappend ::sram_clock_pins $pin
   $pin disconnect
 }
 puts "clock tree: [llength $::sram_clock_pins] macro clock pins held off the tree"

@@ -41,44 +41,46 @@ proc centre_of { box } {
 
 # leaf buffers of the tree that are not behind a clock gate
 set leaves {}
-if { [llength $::sram_clock_pins] > 0 } {
-  foreach net [$block getNets] {
-    set driver [clock_driver $net]
-    if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getInst] isCore] && [[$iterm getMTerm] getSigType] eq "CLOCK" } {
-        incr flops
-      }
-    }
-    if { $flops > 0 && [ungated $net] } {
-      lappend leaves [$driver getInst]
+foreach net [$block getNets] {
+  set driver [clock_driver $net]
+  if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] isCore] && [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      incr flops
     }
   }
-  if { [llength $leaves] == 0 } {
-    utl::error FLW 942 "no ungated leaf of the clock tree found"
+  if { $flops > 0 && [ungated $net] } {
+    lappend leaves [$driver getInst]
   }
+}
+if { [llength $leaves] == 0 } {
+  utl::error FLW 942 "no ungated leaf of the clock tree found"
+}
+
+proc nearest_leaf { leaves x y } {
+  set nearest NULL
+  set best 0
+  foreach leaf $leaves {
+    lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $nearest eq "NULL" || $distance < $best } {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  return $nearest
 }
 
 # Each SRAM gets a buffer of the leaf size at its clock pin, fed from the
 # net above the nearest ungated leaf, so it sits at leaf depth in the
 # register tree.
 set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry pin net_name
+foreach pin $::sram_clock_pins {
   lassign [centre_of [$pin getBBox]] pin_x pin_y
-  set nearest NULL
-  set best 0
-  foreach leaf $leaves {
-    lassign [centre_of [$leaf getBBox]] x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $nearest eq "NULL" || $distance < $best } {
-      set nearest $leaf
-      set best $distance
-    }
-  }
+  set nearest [nearest_leaf $leaves $pin_x $pin_y]
   set parent [[$nearest findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
   set leaf_net [odb::dbNet_create $block "sram_clock_$index"]
@@ -92,6 +94,53 @@ foreach entry $::sram_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "clock tree: [[$pin getInst] getName] on [$buffer getName] beside [$nearest getName]"
   incr index
+}
+
+# Each lockup latch stands at its scan_out pin but shares the last flop's
+# clock, which may come through a clock gate far away and reach it late. In
+# shift mode every gate is open, so the latch moves to the nearest ungated
+# leaf with the same edges.
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup_* [$inst getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { [ungated [$clock_pin getNet]] } {
+    continue
+  }
+  lassign [centre_of [$inst getBBox]] x y
+  set leaf_net [[[nearest_leaf $leaves $x $y] findITerm Y] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $leaf_net
+  puts "clock tree: [$inst getName] moved to [$leaf_net getName]"
+}
+
+# a buffer on every input port that meets logic directly
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set name [regsub -all {\W} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)] \
+    ${name}_port_buffer]
+  set inner [odb::dbNet_create $block ${name}_port]
+  foreach load $loads {
+    $load disconnect
+    $load connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  lassign [centre_of [[lindex [$bterm getBPins] 0] getBBox]] x y
+  set core [$block getCoreArea]
+  $buffer setLocation [expr { max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], $x)) }] \
+    [expr { max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], $y)) }]
+  $buffer setPlacementStatus PLACED
+  puts "port buffer on [$bterm getName]"
 }
 global_connect
 
