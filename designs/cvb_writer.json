@@ -53,7 +53,8 @@
       "+test=slow_reader +seed=1",
       "+test=malformed +seed=1",
       "+test=odd +seed=1",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=resets +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

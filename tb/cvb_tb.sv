@@ -489,6 +489,94 @@ module cvb_tb;
     run_stream(4 * strip_time(width));
   endtask
 
+  // rst_n low for length cycles, then past the two cycles in which beats of the old stream may still move
+  task automatic pulse_reset(int length);
+    reset_next = 1'b0;
+    step();
+    input_enable = 0;
+    repeat (length - 1)
+      step();
+    reset_next = 1'b1;
+    repeat (2)
+      step();
+    ready_low = 0;
+  endtask
+
+  task automatic add_narrow_strips(int count);
+    int width;
+
+    for (int k = 0; k < count; k++) begin
+      width = random_range(1, 16);
+      add_config(random_range(1, 255), random_range(4, 12), width, random_range(0, 40));
+      add_strip(k == 0 || chance(25), width);
+    end
+  endtask
+
+  task automatic test_resets();
+    string point_names[4] = '{"idle", "random cycle", "output", "cost_ready low"};
+    int longest;
+    int strips;
+    int point;
+    int start;
+    int length;
+
+    longest = strip_time(16);
+
+    // a reset after an odd number of strips has been read
+    new_stream();
+    add_narrow_strips(1);
+    start_model();
+    run_stream(3 * longest);
+    pulse_reset(1);
+
+    // again, now with both cost halves full and a word waiting in its bank queue
+    new_stream();
+    add_narrow_strips(4);
+    start_model();
+    offer_now();
+    run_until_received(BLOCKS * GROUPS * ((model.strips[0].width + 1) / 2), 3 * longest);
+    ready_low = 1 << 30;
+    start = cycle;
+    while (cycle - start < 4 * longest)
+      step();
+    pulse_reset(1);
+
+    // resets at random points
+    for (int round = 0; round < 6; round++) begin
+      strips = random_range(1, 3);
+      new_stream();
+      add_narrow_strips(strips);
+      start_model();
+      gap_percent = random_range(0, 20);
+      ready_percent = random_range(40, 100);
+      offer_now();
+      point = random_range(0, 3);
+      length = random_range(1, 4);
+      $display("cycle %0d: round %0d, reset of %0d cycles at %s", cycle, round, length, point_names[point]);
+      case (point)
+        0: run_stream((strips + 2) * longest);
+        1: repeat (random_range(1, (strips + 1) * longest))
+             step();
+        2: run_until_received(random_range(1, expected.size() - 1), (strips + 2) * longest);
+        default: begin
+          ready_low = 1 << 30;
+          repeat (random_range(longest, (strips + 1) * longest))
+            step();
+        end
+      endcase
+      pulse_reset(length);
+    end
+
+    // every beat of the last stream is checked
+    new_stream();
+    add_narrow_strips(3);
+    start_model();
+    gap_percent = 0;
+    ready_percent = 90;
+    offer_now();
+    run_stream(5 * longest);
+  endtask
+
   task automatic test_config();
     new_stream();
     add_config(1, 7, 40, 0);
@@ -692,6 +780,7 @@ module cvb_tb;
       "malformed": test_malformed();
       "odd": test_odd();
       "random": test_random();
+      "resets": test_resets();
       default: fail({"unknown test ", test});
     endcase
     finish_bench();
