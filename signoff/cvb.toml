@@ -61,10 +61,10 @@ name = "shift"
 sdc = ["constraints/cvb_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after global placement. The chains thread the top's own flops ahead of u_tile0/scan_in, which the tile reads only with scan_en at 1, as its own equivalence run with scan_en at 0 shows"
 
 [[allow]]
 what = "latch"

@@ -13,14 +13,35 @@ proc box_centre { box } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
-# leaf buffers that clock the top's own registers
+# true when the net is reached from a port through buffers and inverters
+# alone, not through a clock gate
+proc ungated { net } {
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# ungated leaf buffers that clock the top's own registers
 set leaves {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
     continue
   }
   set driver [net_driver $net]
-  if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+  if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] \
+    || ![ungated $net] } {
     continue
   }
   foreach iterm [$net getITerms] {
