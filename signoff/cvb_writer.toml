@@ -73,3 +73,13 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan segment ends on a lockup latch that holds its last bit for half a cycle into the next segment"
+
+# the writer alone at its own ports, with steps the top never sends, such as two in a row for one bank
+[[extra_bench]]
+top = "cvb_writer_tb"
+files = ["rtl/cvb_pkg.sv", "rtl/cvb_clock_gate.sv", "rtl/cvb_reset_stage.sv", "rtl/cvb_sram_cost.sv",
+         "rtl/cvb_writer_input.sv", "rtl/cvb_writer_bank.sv", "rtl/cvb_writer_control.sv",
+         "rtl/cvb_writer_reader.sv", "rtl/cvb_writer_output.sv", "rtl/cvb_writer.sv",
+         "models/fakeram_256x128.sv", "tb/cvb_writer_tb.sv"]
+plusargs = ["+test=stream +seed=1", "+test=queues +seed=1", "+test=queues +seed=2",
+            "+test=release +seed=1", "+test=resets +seed=1"]
