@@ -164,3 +164,93 @@ A bench that drives the writer's word ports directly could send steps that
 the top never sends, such as two steps in a row for one bank, and would
 reach them. Such a bench is not a check at the ports of ``cvb`` and needs
 its own entry in the writer's sign-off configuration.
+
+Writer bench at its own ports
+-----------------------------
+
+``tb/cvb_writer_tb.sv`` drives ``cvb_writer`` alone and counts as an extra
+bench in the writer's mutant and coverage checks. It plays the tiles' side of
+the hold: a word register loads only in a cycle in which its copy of
+``stall`` is low, steps are two such cycles apart, and each step is offered
+one cycle after it loads, so at most one step follows the step that meets a
+full half. Within a strip the steps may come in any order, with the step
+tagged last sent last. Strips do not interleave. Each configuration set is
+written during the last four steps of the previous strip.
+
+Every beat is compared with the beat built from the words sent, and a wrong
+word is named by the step that sent it. The bench also checks that ``stall``
+is low while the writer's reset copy is low, rises only two cycles after a
+word is offered for a half that an earlier strip still holds, rises when that
+strip still has more than eight beats to send, and has fallen before that
+strip's last beat leaves.
+
+=========================== ========= =====================================================
+Run                         Cycles    Content
+=========================== ========= =====================================================
+``+test=stream +seed=1``    6,722     seven strips in the top's order, widths 64, 63, 1,
+                                      33, 2, 17 and 48, ``cost_ready`` high 85% of cycles
+``+test=queues +seed=1``    39,286    40 strips, mostly 1 to 6 wide, in the top's order,
+                                      even columns before odd, column by column or shuffled,
+``+test=queues +seed=2``    33,406    ``cost_ready`` high 20 to 50% with stops of up to 300
+                                      cycles
+``+test=release +seed=1``   17,573    64 rounds: two strips fill both halves, the reader runs
+                                      free, and the third strip's first steps, column by
+                                      column from column 0 or 1, arrive at 32 points around
+                                      the end of the first strip
+``+test=resets +seed=1``    13,741    16 resets of 1 to 4 cycles, with ``stall`` high, at a
+                                      random cycle, during the output, with ``cost_ready``
+                                      low, and idle, then four strips checked
+=========================== ========= =====================================================
+
+The five runs take 0.9 s in sign-off. They pass at seeds 1 to 4. Every check
+that the bench makes was seen to fail, either on a sign-off mutant or on a
+copy of the RTL with one fault put in by hand. The faults were ``stall`` or
+``cost_valid`` not gated by the reset copy and a half released 16 cycles late.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 504: strip 2 block 0 group 1 column 1: word of no word sent
+   BENCH FAIL cycle 437: stall still high when the last beat of strip 0, which held it, left
+   BENCH FAIL cycle 257: stall is not low while the writer's reset copy is low
+
+Results with the extra bench, from ``signoff run signoff/cvb_writer.toml
+--only lock,design,bench,coverage,mutants``:
+
+======================= ================ ================
+Figure                  top bench alone  both benches
+======================= ================ ================
+all mutants             24 of 30         28 of 30
+control mutants         15 of 20         18 of 20
+lines                   97.5%            100%
+branches                98.5%            100%
+======================= ================ ================
+
+Mutants 0, 5, 10, 27, 100 and 109 are caught by two steps in a row for one
+bank while its half is full, which fills the queue's second entry. Mutant 93
+is caught in the release run, when the half is released in the cycle after
+the first step's word enters and the second step's word arrives as that word
+is written. At a release only the design's own bench counts, so the writer
+still stands at 24 of 30 there.
+
+Four survivors are left. No input that the interface manual allows reaches
+them, for these reasons.
+
+====== ====================================================================
+Number Why the writer's ports cannot show it
+====== ====================================================================
+18, 26 A strip has at least eight steps. When its first word meets a full
+       half, at most one more step follows before the hold, so a strip's
+       last step never arrives while its half is full. Nor can it wait in a
+       second entry, because the word ahead of it belongs to the same strip,
+       whose half is free. The last words are therefore written in the
+       cycle after they enter. Mutant 26 could show only if a step of the
+       next strip came ahead of a strip's last step, which the
+       specification excludes.
+99     The head keeps the last word it held, and writing it again puts the
+       same word at its own address. Every later word for that address
+       passes through the same head, at any step order.
+102    The second entry reloads from the push bus in every cycle. It loads
+       only behind a waiting head, which raises ``stall``. The next word
+       reaches the input registers two cycles after the entry has moved to
+       the head.
+====== ====================================================================
