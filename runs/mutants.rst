@@ -191,8 +191,9 @@ Run                         Cycles    Content
                                       33, 2, 17 and 48, ``cost_ready`` high 85% of cycles
 ``+test=queues +seed=1``    39,286    40 strips, mostly 1 to 6 wide, in the top's order,
                                       even columns before odd, column by column or shuffled,
-``+test=queues +seed=2``    33,406    ``cost_ready`` high 20 to 50% with stops of up to 300
+                                      ``cost_ready`` high 20 to 50% with stops of up to 300
                                       cycles
+``+test=queues +seed=2``    33,406    the same with other draws
 ``+test=release +seed=1``   17,573    64 rounds: two strips fill both halves, the reader runs
                                       free, and the third strip's first steps, column by
                                       column from column 0 or 1, arrive at 32 points around
