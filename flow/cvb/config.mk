@@ -55,6 +55,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export INSERTION_DIR ?= $(LEVEL_DIR)/../../build/flow/cvb/insertion
 
+# Fill with filler cells alone, because decap cells placed after routing can
+# break the spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl

@@ -13,6 +13,21 @@ proc box_centre { box } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
+# the only signal input of a buffer or inverter, else NULL
+proc single_input { inst } {
+  set found NULL
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { $found ne "NULL" } {
+      return NULL
+    }
+    set found $iterm
+  }
+  return $found
+}
+
 # true when the net is reached from a port through buffers and inverters
 # alone, not through a clock gate
 proc ungated { net } {
@@ -21,14 +36,11 @@ proc ungated { net } {
     if { $driver eq "NULL" } {
       return 0
     }
-    set inst [$driver getInst]
-    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+    set input [single_input [$driver getInst]]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
       return 0
     }
-    set net [[$inst findITerm A] getNet]
-    if { $net eq "NULL" } {
-      return 0
-    }
+    set net [$input getNet]
   }
   return 1
 }
@@ -40,8 +52,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver [net_driver $net]
-  if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] \
-    || ![ungated $net] } {
+  if { $driver eq "NULL" || ![ungated $net] } {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -74,12 +85,17 @@ foreach entry $::line_sram_clock_pins {
       set best $distance
     }
   }
-  set parent [[$nearest findITerm A] getNet]
+  set parent [[single_input $nearest] getNet]
   set buffer [odb::dbInst_create $block [$nearest getMaster] "line_sram_clock_buffer_$index"]
   set leaf_net [odb::dbNet_create $block "line_sram_clock_$index"]
   $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $parent
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $leaf_net
+    }
+  }
   $pin connect $leaf_net
   set macro_box [[$pin getInst] getBBox]
   if { $pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
