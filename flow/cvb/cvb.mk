@@ -119,7 +119,8 @@ final-cvb:
 	mkdir -p $(TOP_PICTURES)
 	cp $(TOP_REPORTS)/6_final.png $(TOP_PICTURES)/cvb_route.png
 
-# the whole sign-off of the top, one run on the machine at a time
+# The whole sign-off of the top, one run on the machine at a time. The
+# bracket keeps the check from finding its own shell.
 signoff-cvb:
-	! pgrep -f "signoff run" > /dev/null || { echo "another sign-off is running"; exit 1; }
+	! pgrep -f "[s]ignoff run" > /dev/null || { echo "another sign-off is running"; exit 1; }
 	signoff run signoff/cvb.toml --out build/signoff/cvb
