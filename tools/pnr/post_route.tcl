@@ -1,0 +1,4 @@
+# repair on extracted wires, routing and extracting again what it changes
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) \
+  -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
