@@ -41,9 +41,10 @@ export CONSTRAINTS_SDC = $(abspath $(FLOW_SCRIPTS)/../../constraints)/$(DESIGN_N
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
-# routing and fill, fillers only because decap cells added after routing can
-# break spacing to the wires
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# Repair after routing keeps the same margins. The router's stage drops the
+# flow's own margin variables, so they go under names of their own.
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

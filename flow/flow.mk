@@ -67,7 +67,8 @@ place: $(FLOW_LEVELS:%=place-%)
 # inputs changed loses its database or log, so the flow redoes it and all
 # after it. Placement is never redone here.
 FLOW_LATER_INPUTS = \
-	4_1_cts.odb:flow/scripts/cts.tcl,flow/scripts/post_cts.tcl,flow/common.mk,flow/$(1)/config.mk,constraints/$(1)_func.sdc,constraints/$(1)_ports.sdc,tools/pnr/pnr.mk \
+	4_1_cts.odb:flow/scripts/cts.tcl,flow/scripts/post_cts.tcl,flow/common.mk,flow/$(1)/config.mk,constraints/$(1)_func.sdc,constraints/$(1)_ports.sdc,tools/pnr/pnr.mk,$(REPAIR_SETTINGS_TCL) \
+	5_2_route.odb:$(POST_DETAIL_ROUTE_TCL) \
 	6_report.log:flow/scripts/final_report.tcl
 
 flow_later_make = $(call flow_make,$(1),$(OPENROAD_EXE)) \

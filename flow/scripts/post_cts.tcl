@@ -39,7 +39,8 @@ proc centre_of { box } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
-# leaf buffers of the tree that are not behind a clock gate
+# Leaf buffers of the tree that are not behind a clock gate. A buffer that
+# drives only clock gates stands high in the tree and is no leaf.
 set leaves {}
 foreach net [$block getNets] {
   set driver [clock_driver $net]
@@ -48,7 +49,9 @@ foreach net [$block getNets] {
   }
   set flops 0
   foreach iterm [$net getITerms] {
-    if { [[$iterm getInst] isCore] && [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+    set master [[$iterm getInst] getMaster]
+    if { [$master getType] eq "CORE" && [[$iterm getMTerm] getSigType] eq "CLOCK" && \
+         ![string match ICG* [$master getName]] } {
       incr flops
     }
   }
@@ -74,15 +77,27 @@ proc nearest_leaf { leaves x y } {
   return $nearest
 }
 
-# Each SRAM gets a buffer of the leaf size at its clock pin, fed from the
-# net above the nearest ungated leaf, so it sits at leaf depth in the
-# register tree.
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net two
+# levels above the nearest ungated leaf, so it is clocked about one tree
+# stage ahead of the registers around it. The SRAM asks 50 ps of hold on
+# every input, which then needs fewer hold buffers, and its read paths gain
+# that stage. The pin takes 25 fF, so the buffer is a strong one and not
+# the leaf's size, which was BUFx4 at some SRAMs and left them 85 ps late.
 set index 0
+set buffer_leaves [lmap leaf $leaves { expr { [regexp {^BUF} [[$leaf getMaster] getName]] ? $leaf : [continue] } }]
+if { [llength $::sram_clock_pins] > 0 && [llength $buffer_leaves] == 0 } {
+  utl::error FLW 943 "no ungated leaf of the clock tree is a buffer"
+}
 foreach pin $::sram_clock_pins {
   lassign [centre_of [$pin getBBox]] pin_x pin_y
-  set nearest [nearest_leaf $leaves $pin_x $pin_y]
+  set nearest [nearest_leaf $buffer_leaves $pin_x $pin_y]
   set parent [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
+  set upper [clock_driver $parent]
+  if { $upper ne "NULL" && [regexp {^BUF} [[[$upper getInst] getMaster] getName]] } {
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER_CELL)] \
+    "sram_clock_buffer_$index"]
   set leaf_net [odb::dbNet_create $block "sram_clock_$index"]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -153,6 +168,11 @@ set_propagated_clock [all_clocks]
 # Scan enable is left free from here on, so that repair also pads the shift
 # paths for hold. Sign-off holds it per mode by case analysis.
 unset_case_analysis [get_ports scan_en]
+
+# the layout tool's own repair settings, which the later stages keep
+if { [info exists ::env(REPAIR_SETTINGS_TCL)] } {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 
 estimate_parasitics -placement
 repair_timing_helper
