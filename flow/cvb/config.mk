@@ -53,6 +53,8 @@ export LINE_SRAM = fakeram7_64x256
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_R
+export SRAM_CLOCK_REACH = 40
 export INSERTION_DIR ?= $(LEVEL_DIR)/../../build/flow/cvb/insertion
 
 # Fill with filler cells alone, because decap cells placed after routing can

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
@@ -45,7 +46,39 @@ proc ungated { net } {
   return 1
 }
 
-# ungated leaf buffers that clock the top's own registers
+proc top_register_arrival { } {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+    if { [regexp {^u_(tile|writer)|u_macro/} [get_full_name $pin]] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  return [expr { $sum / $count }]
+}
+
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+# Scan enable is left free, so that repair also pads the shift paths for
+# hold. Sign-off holds it per mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# Setup from scan_en is left out here. Function mode holds it at 0, and
+# shift mode times it at 10 ns, so at 889 ps its paths only mislead repair.
+set_false_path -setup -from [get_ports scan_en]
+
+estimate_parasitics -placement
+set top_arrival [top_register_arrival]
+puts [format "clock arrival, top registers: %.1f" $top_arrival]
+
+# ungated leaf buffers that clock the top's own registers, with the arrival
+# at their outputs
 set leaves {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
@@ -59,7 +92,8 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if { [$inst isCore] && [[$iterm getMTerm] getSigType] eq "CLOCK" \
       && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
-      lappend leaves [$driver getInst]
+      set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      lappend leaves [list [$driver getInst] [get_property $output arrival_max_rise]]
       break
     }
   }
@@ -68,25 +102,32 @@ if { [llength $leaves] == 0 } {
   utl::error FLW 953 "no leaf of the clock tree drives a register of the top"
 }
 
-# Each line SRAM gets a copy of the nearest leaf buffer, fed from the same
-# net as that leaf and placed at the SRAM's pin edge, so that it is clocked
-# at leaf depth together with the registers.
+# Each line SRAM gets a clock buffer of its own at its pin edge, fed from
+# the input net of a leaf buffer. Of the leaves within reach of the pin, the
+# one whose arrival is nearest the registers' mean is taken. The buffer is
+# stronger than a leaf, because the SRAM clock pin with its wire is about
+# 25 fF, and a copy of the leaf reached it 50 ps after the registers, which
+# asked for more hold buffers on the write data.
+set reach [expr { $::env(SRAM_CLOCK_REACH) * $units }]
 set index 0
 foreach entry $::line_sram_clock_pins {
   lassign $entry pin net_name
   lassign [box_centre [$pin getBBox]] pin_x pin_y
-  set nearest NULL
+  set chosen NULL
   set best 0
   foreach leaf $leaves {
-    lassign [box_centre [$leaf getBBox]] x y
+    lassign $leaf inst arrival
+    lassign [box_centre [$inst getBBox]] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $nearest eq "NULL" || $distance < $best } {
-      set nearest $leaf
-      set best $distance
+    set cost [expr { $distance <= $reach ? abs($arrival - $top_arrival) : 1e6 + $distance }]
+    if { $chosen eq "NULL" || $cost < $best } {
+      set chosen $inst
+      set best $cost
     }
   }
-  set parent [[single_input $nearest] getNet]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "line_sram_clock_buffer_$index"]
+  set parent [[single_input $chosen] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_CELL)] \
+    "line_sram_clock_buffer_$index"]
   set leaf_net [odb::dbNet_create $block "line_sram_clock_$index"]
   $leaf_net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
@@ -105,50 +146,17 @@ foreach entry $::line_sram_clock_pins {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "clock tree: [[$pin getInst] getName] on [$buffer getName] beside [$nearest getName]"
+  puts "clock tree: [[$pin getInst] getName] on [$buffer getName] beside [$chosen getName]"
   incr index
 }
 global_connect
-
-# Port budgets count from the mean clock arrival, so the constraints are read
-# again now that the tree exists.
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
-set_propagated_clock [all_clocks]
-
-# Scan enable is left free, so that repair also pads the shift paths for
-# hold. Sign-off holds it per mode by case analysis.
-unset_case_analysis [get_ports scan_en]
-
-# Setup from scan_en is left out here. Function mode holds it at 0, and
-# shift mode times it at 10 ns, so at 889 ps its paths only mislead repair.
-set_false_path -setup -from [get_ports scan_en]
-
 estimate_parasitics -placement
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-
-proc top_register_arrival { } {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
-    if { [regexp {^u_(tile|writer)|u_macro/} [get_full_name $pin]] } {
-      continue
-    }
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-    incr count
-  }
-  return [expr { $sum / $count }]
-}
 
 # The tree builder balances a partition by the largest insertion delay of
 # its view, which in the writer is that of a late SRAM, not of its
 # registers. Each partition clock pin is therefore delayed by buffers until
 # it leads the top's registers by the mean insertion delay of the
 # partition's own registers, measured on its own tree.
-set top_arrival [top_register_arrival]
-puts [format "clock arrival, top registers: %.1f" $top_arrival]
 set index 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -161,7 +169,6 @@ foreach inst [$block getInsts] {
   set pin [get_pins [$inst getName]/clk]
   set target [expr { $top_arrival - $insertion }]
   lassign [box_centre [[$inst findITerm clk] getBBox]] pin_x pin_y
-  set units [$block getDbUnitsPerMicron]
   set added 0
   set before [get_property $pin arrival_max_rise]
   while { [get_property $pin arrival_max_rise] < $target - 5.0 && $added < 12 } {
@@ -178,13 +185,17 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 
-# clock arrival at the partitions against the top's registers
+# clock arrival at the partitions and SRAMs against the top's registers
 puts [format "clock arrival, top registers: %.1f" [top_register_arrival]]
 foreach pin [get_pins {u_tile*/clk u_writer/clk u_line_memory*/clk}] {
   puts [format "  %-48s %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
