@@ -16,4 +16,5 @@ cvb          8aba6a2   synthesis     +7.9      0          n/a    n/a      n/a   
 cvb_tile     664e3ba   placement     +3.7      0          +14.2  n/a      n/a   3,076
 cvb_writer   d63d203   placement     -169.2    -1,367     +40.0  n/a      n/a   25,279
 cvb          1b7e0b6   placement     -11.2     -84.5      n/a    n/a      n/a   81,649
+cvb          b8572a0   route         -94.2     -813       +14.6  1        0     81,979
 ============ ========= ============= ========= ========== ====== ======== ===== ==========
