@@ -119,8 +119,9 @@ final-cvb:
 	mkdir -p $(TOP_PICTURES)
 	cp $(TOP_REPORTS)/6_final.png $(TOP_PICTURES)/cvb_route.png
 
-# The whole sign-off of the top, one run on the machine at a time. The
-# bracket keeps the check from finding its own shell.
+# The whole sign-off of the top, one run on the machine at a time, with
+# SIGNOFF_FLAGS=--record after a change that moves its figures. The bracket
+# keeps the check from finding its own shell.
 signoff-cvb:
 	! pgrep -f "[s]ignoff run" > /dev/null || { echo "another sign-off is running"; exit 1; }
-	signoff run signoff/cvb.toml --out build/signoff/cvb
+	signoff run signoff/cvb.toml $(SIGNOFF_FLAGS) --out build/signoff/cvb
