@@ -4,5 +4,5 @@ foreach lef [concat $::env(SC_LEF) [expr { [info exists ::env(ADDITIONAL_LEFS)] 
 }
 read_def $::env(RESULTS_DIR)/6_final.def
 
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(REPORTS_DIR)/6_final.png
