@@ -16,5 +16,10 @@ cvb          8aba6a2   synthesis     +7.9      0          n/a    n/a      n/a   
 cvb_tile     664e3ba   placement     +3.7      0          +14.2  n/a      n/a   3,076
 cvb_writer   d63d203   placement     -169.2    -1,367     +40.0  n/a      n/a   25,279
 cvb          1b7e0b6   placement     -11.2     -84.5      n/a    n/a      n/a   81,649
+cvb_tile     f1476d6   route         +28.3     0          +9.8   2        0     3,181
+cvb_tile     1e03de8   route         +31.9     0          +12.4  1        0     3,210
+cvb_tile     1e03de8   sign-off      +40.2     0          +11.9  n/a      0     3,190
+cvb_writer   f1476d6   route         -2.5      -2.5       +6.0   1,458    6     not kept
+cvb_writer   1e03de8   route         -72.3     -285.6     +9.3   4,470    6     26,075
 cvb          b8572a0   route         -94.2     -813       +14.6  1        0     81,979
 ============ ========= ============= ========= ========== ====== ======== ===== ==========

@@ -1,0 +1,131 @@
+Routing of cvb_writer
+=====================
+
+The writer was taken from its placed database through clock tree, repair,
+global and detailed routing, fill and GDS with ``make final-cvb_writer``,
+four threads, slow and fast corners. Runs 1 to 7 used the netlist of the
+writer RTL before ``ae5dc72``, and run 8 a netlist synthesized again from
+``ae5dc72`` with ``make synth-cvb_writer``. Runs that changed the floorplan
+(the strap pitch or the row halo) were placed again with
+``make place-cvb_writer``. Timing is the flow's own final report on
+extracted parasitics, function mode, slow corner for setup and fast corner
+for hold. The last run used the flow of commit ``1e03de8``.
+
+Runs
+----
+
+=== ================================= ========= ========= ========= ========= ==========
+Run Change                            After     After     Final     Final     Sign-off
+                                      tree      global    WNS       hold      setup
+                                      (ps)      route     (ps)      (ps)      (ps)
+=== ================================= ========= ========= ========= ========= ==========
+1   first run, straps at 5.4 um       +19.7     \-        -2.5      +6.0      +25.3
+2   straps at 3.6 um, placed again    -31.7     -28.2     -118.6    -2.5      \-
+3   strong SRAM clock buffer          -51.4     -90.5     -104.2    -0.4      \-
+4   repair after routing              -51.4     -90.5     -84.5     +7.7      \-
+5   repair settings of the tool       -30.5     -49.1     -67.2     +9.0      \-
+6   straps at 5.4 um, row halo 1 um   -42.1     -25.0     -29.5     +11.1     -41.3
+7   straps at 3.6 um, row halo 1 um   -30.9     failed    \-        \-        \-
+8   new netlist, halo 2 um, SRAM      -36.6     -111.1    -72.3     +9.3      -83.9
+    clock one stage early
+=== ================================= ========= ========= ========= ========= ==========
+
+Run 7 stopped in global routing with ``GRT-0232``, 6% of the die asking for
+more tracks than detailed routing can fill. Runs 2 to 5 had the same
+placement. A further run of 8 with ``-all_gains`` on the
+repair after routing ended at the same -72.3 ps.
+
+Figures of the last run:
+
+=============================== ===========================================
+Figure                          Value
+=============================== ===========================================
+Clock latency, slow corner      373 to 388 ps, tree skew 15 ps
+Global route overflow           4,470 tracks (3,819 on M6), 6% of the die
+                                above capacity
+Router markers                  6, all between SRAM obstructions
+Cell area with SRAMs and fill   26,075 um2, 54% utilization
+=============================== ===========================================
+
+IR drop and the strap pitch
+---------------------------
+
+The first whole sign-off run failed IR drop on both rails, against the
+partition's limit of 0.5%::
+
+    fail drop/VDD: 0.55129 % (at most 0.5), 3.86 mV at clkbuf_leaf_3_clk (48.276, 152.01)
+    fail drop/VSS: 0.582 % (at most 0.5), 4.07 mV at clkbuf_leaf_3_clk (48.276, 152.28)
+
+Every hot spot was a large clock buffer. The grid keeps its M5 straps more
+than 2 um from each SRAM, so in the pair channels some cells sat up to
+7.5 um along the M1 and M2 rails from the nearest strap of their supply.
+At a pitch of 3.6 um (run 2) the drop was 0.38% on VDD and 0.487% on VSS.
+A row halo of 1 um beside the SRAMs with the common 5.4 um pitch (run 6)
+gave 0.57% and 0.72%, the worst at a clock buffer near the east edge, so the
+pitch is the fix. The price is routing: the M6 straps are 1.5 times as
+dense, M6 overflow at global routing rose from 1,182 to 3,819 tracks, and
+with the halo of 1 um the die no longer routed (run 7). The better fix is a
+denser M5 pitch alone, since only M6 carries the wires across the SRAMs,
+but the grid script takes one pitch for both layers.
+
+SRAM clocks
+-----------
+
+The cost SRAMs are taken off the clock net before the tree and hung on the
+register tree after it, each through a buffer of its own at its clock pin.
+The first version copied the size of the nearest leaf, which was BUFx4 for
+some SRAMs, and drove the 25 fF pin with a slew of 104 ps, 85 ps late::
+
+     1   25.33  103.97   84.98  400.39 ^ sram_clock_buffer_8/Y (BUFx4_ASAP7_75t_R)
+
+The buffer is now ``BUFx12f_ASAP7_75t_R``. A buffer that drives only clock
+gates stood high in the tree and had been taken for a leaf, which put some
+SRAMs 100 ps ahead of the registers. Leaves now count flip-flop and latch
+clock pins only, and each SRAM is fed from two levels above its nearest
+leaf, about one tree stage ahead of the registers around it. That stage
+goes to the SRAM's 50 ps hold on every input and to the read paths.
+
+Worst paths
+-----------
+
+Two kinds of path miss in the last run. Most are the scan inputs in
+function mode, whose budget counts from half the period:
+
+.. code-block:: none
+
+   Startpoint: scan_in[13] (input port clocked by clk)
+                        564.50  941.59 ^ input external delay
+     1   26.52   82.09   99.65 1113.83 ^ rebuffer4652/Y (INVx11_ASAP7_75t_L)
+                 47.81   10.50 1216.09 ^ g_bank[3].u_bank.tail_data[8]$_DFF_P_/SI (SDFHx2_ASAP7_75t_R)
+                                -72.25   slack (VIOLATED)
+
+The stitch runs each chain north to south through a vertical strip of
+flops, west to east by chain. Since ``d63d203`` the writer's ``scan_in``
+pins lie at the south end of the west edge (y from 1.3 to 7.2 um), where
+run 1 still had them in the middle. The head of chain 13 is the north end
+of a strip near the east side, at (186.5, 173.6) um, 358 um of Manhattan
+distance from its pin at (0.1, 2.0) um. The wire and its six inverters take
+274 ps where the budget leaves 202 ps, so repair cannot close it in the
+layout. Since the pins moved, the stitch should run each chain from the
+south end of its strip, or better out and back through two half strips so
+that head and tail both lie at the south edge, near ``scan_in`` and
+``scan_out``.
+
+The second is the read path from an SRAM to the output registers, which
+placement had already named for the RTL (``g_bank[6]`` SRAM to
+``u_output.output_beat[147]``, -37.5 ps at sign-off). A register for the
+gathered read data in the channel between the rows, or a copy of the read
+select for each group of banks, would remove it.
+
+Not done or unchecked
+---------------------
+
+The router leaves six M4 spacing markers at the abutting backs of the SRAM
+pairs, where the gap between the two macros' obstructions is 0.04 um and
+wide M4 needs 0.072 um. Sign-off's routing check passed, because both sides
+are fixed macro obstructions, and the SRAMs have no layout in the GDS. The
+macro placement should leave at least 0.072 um there. Metal fill was not
+added. The views for the top were written from run 8 by
+``make views-cvb_writer``.
+
+.. image:: pictures/cvb_writer_route.png

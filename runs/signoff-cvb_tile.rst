@@ -1,0 +1,77 @@
+Sign-off of cvb_tile
+====================
+
+The whole sign-off ran twice on the routed tile, with
+``signoff run signoff/cvb_tile.toml --out build/signoff/cvb_tile``, both
+modes and every check. The first run read the layout of flow commit
+``f1476d6``, and the last the layout of flow commit ``1e03de8``, with
+``--record``, which wrote the tile's rows of ``runs/signoff.csv``. Between
+them ``--only slack,electrical,clocks`` confirmed the port buffer fix. The
+netlist is that of RTL commit ``3973f3d``.
+
+Results
+-------
+
+=============================== ============ ============
+Figure                          First run    Last run
+=============================== ============ ============
+Verdict                         FAIL         FAIL
+Failed checks                   gatesim,     gatesim
+                                electrical,
+                                record
+Setup slack, function, SS       +33.4 ps     +40.2 ps
+Hold slack, function, FF        +9.7 ps      +11.9 ps
+Hold slack, function, SS        +25.7 ps     +36.2 ps
+Port register skew              9.6 ps       21.0 ps
+Clock pin slew, TT              28.6 ps      42.6 ps
+IR drop, VSS                    0.247%       0.248%
+Power                           6.98 mW      7.01 mW
+Cell area, no fill or taps      3,161 um2    3,190 um2
+Utilization                     58.8%        59.3%
+Router and DRC markers          0            0
+=============================== ============ ============
+
+Every layout check passed in both runs: placement and taps, grid, routing
+with no marker, DRC of the GDS on 36 of its 65 windows, LVS by tracing,
+power and IR drop. The timing checks (slack, clocks, electrical, sdc,
+constrained, exceptions, corners, parasitics) pass in the last run, as do
+equivalence with the synthesized netlist and the RTL check.
+
+Fixed between the runs
+----------------------
+
+The first run failed ``electrical`` because ``stall`` had no port buffer::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: stall
+
+The flow now buffers every input port that meets logic directly, after the
+clock tree. The move of the lockup latches onto an ungated leaf (see the
+routing record) raised the skew of the port registers from 9.6 to 21.0 ps
+and the worst clock pin slew to 42.6 ps, both at ``scan_lockup_0``. Both
+stay within their limits of 44.5 ps and 60 ps::
+
+    0.020991 ns (at most 0.04445), scan_lockup_0/CLK at 0.2562, mean 0.2352; 0 of 295 port registers over
+
+``record`` failed in the first run because ``runs/signoff.csv`` had no row
+for the tile, and the last run wrote them.
+
+Open
+----
+
+``gatesim`` fails in all 24 runs, on the synthesized and on the final
+netlist alike. The bench simulates the rest of the block as RTL around the
+tile, and the writer's assertions fire before reset has reached the
+writer::
+
+    [0] %Error: cvb_writer_output.sv:105: Assertion failed in cvb_tb.dut.u_writer.u_output: 'assert' failed.
+    [2000] %Error: cvb_writer.sv:97: Assertion failed in cvb_tb.dut.u_writer: 'assert' failed.
+
+Both assertions are guarded by the writer's registered reset copy, which a
+start from all ones or from a random state holds high until the reset has
+passed its stages. A guard that waits until reset has been seen would mend
+them. This is in the writer RTL, not in the tile's layout, and stands in
+``signoff/pending``.
+
+The rtl check rests 861 of its 8,980 compare points on random cycles. The
+DRC deck was drawn on 36 of the die's 65 windows, and 13,138 markers of the
+rules that stock blocks also break were not judged.
