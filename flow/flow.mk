@@ -65,9 +65,10 @@ place: $(FLOW_LEVELS:%=place-%)
 
 # Later stages and what each reads besides the stage before it. A stage whose
 # inputs changed loses its database or log, so the flow redoes it and all
-# after it. Placement is never redone here.
+# after it. Placement is never redone here, but a new placed database counts
+# as a changed input of the clock tree.
 FLOW_LATER_INPUTS = \
-	4_1_cts.odb:flow/scripts/cts.tcl,flow/scripts/post_cts.tcl,flow/common.mk,flow/$(1)/config.mk,constraints/$(1)_func.sdc,constraints/$(1)_ports.sdc,tools/pnr/pnr.mk,$(REPAIR_SETTINGS_TCL) \
+	4_1_cts.odb:$(call flow_results,$(1))/3_place.odb,flow/scripts/cts.tcl,flow/scripts/post_cts.tcl,flow/common.mk,flow/$(1)/config.mk,constraints/$(1)_func.sdc,constraints/$(1)_ports.sdc,tools/pnr/pnr.mk,$(REPAIR_SETTINGS_TCL) \
 	5_2_route.odb:$(POST_DETAIL_ROUTE_TCL) \
 	6_report.log:flow/scripts/final_report.tcl
 
