@@ -78,10 +78,9 @@ proc nearest_leaf { leaves x y } {
 }
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net two
-# levels above the nearest ungated leaf, so it is clocked about one tree
-# stage ahead of the registers around it. The SRAM asks 50 ps of hold on
-# every input, which then needs fewer hold buffers, and its read paths gain
-# that stage. The pin takes 25 fF, so the buffer is a strong one and not
+# levels above the nearest ungated leaf, so it is clocked somewhat ahead of
+# the registers around it. The SRAM asks 50 ps of hold on every input,
+# which then needs fewer hold buffers, and its read paths gain the time. The pin takes 25 fF, so the buffer is a strong one and not
 # the leaf's size, which was BUFx4 at some SRAMs and left them 85 ps late.
 set index 0
 set buffer_leaves [lmap leaf $leaves { expr { [regexp {^BUF} [[$leaf getMaster] getName]] ? $leaf : [continue] } }]
