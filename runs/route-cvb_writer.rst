@@ -82,8 +82,10 @@ The buffer is now ``BUFx12f_ASAP7_75t_R``. A buffer that drives only clock
 gates stood high in the tree and had been taken for a leaf, which put some
 SRAMs 100 ps ahead of the registers. Leaves now count flip-flop and latch
 clock pins only, and each SRAM is fed from two levels above its nearest
-leaf, about one tree stage ahead of the registers around it. That stage
-goes to the SRAM's 50 ps hold on every input and to the read paths.
+leaf, so that some of its 50 ps of hold on every input and some time for
+the read paths come from the clock. In run 8 the SRAM clocks arrive
+between 300 and 413 ps at the slow corner (mean 360 ps), and the
+registers between 358 and 417 ps (mean 377 ps).
 
 Worst paths
 -----------
