@@ -761,8 +761,13 @@ module cvb_tb;
     $display("cvb_tb: test %s, UNITS %0d, period %0.3f ns", test, UNITS, period_ns);
 
     // reset from random state, no input offered
+    // The design's assertions are gated by its reset copies, which start
+    // at random in a gate-level run, so they are switched on only once the
+    // reset has reached every register.
+    $assertoff;
     repeat (10)
       step();
+    $asserton;
     reset_next = 1'b1;
     input_enable = 1;
     repeat (10)

@@ -689,8 +689,13 @@ module cvb_writer_tb;
     $display("cvb_writer_tb: test %s, UNITS %0d, period %0.3f ns", test, UNITS, period_ns);
 
     // reset from a random state, nothing offered
+    // The design's assertions are gated by its reset copies, which start
+    // at random in a gate-level run, so they are switched on only once the
+    // reset has reached every register.
+    $assertoff;
     repeat (6)
       step();
+    $asserton;
     reset_next = 1'b1;
     repeat (4)
       step();
