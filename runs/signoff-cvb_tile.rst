@@ -55,23 +55,26 @@ stay within their limits of 44.5 ps and 60 ps::
 ``record`` failed in the first run because ``runs/signoff.csv`` had no row
 for the tile, and the last run wrote them.
 
-Open
-----
+Function at gate level
+----------------------
 
-``gatesim`` fails in all 24 runs, on the synthesized and on the final
-netlist alike. The bench simulates the rest of the block as RTL around the
-tile, and the writer's assertions fire before reset has reached the
-writer::
+``gatesim`` failed in all 24 runs of the last whole sign-off, on the
+synthesized and on the final netlist alike. The bench simulates the rest of
+the block as RTL around the tile, and the writer's assertions fired before
+reset had reached the writer::
 
     [0] %Error: cvb_writer_output.sv:105: Assertion failed in cvb_tb.dut.u_writer.u_output: 'assert' failed.
     [2000] %Error: cvb_writer.sv:97: Assertion failed in cvb_tb.dut.u_writer: 'assert' failed.
 
-Both assertions are guarded by the writer's registered reset copy, which a
-start from all ones or from a random state holds high until the reset has
-passed its stages. A guard that waits until reset has been seen would mend
-them. This is in the writer RTL, not in the tile's layout, and stands in
-``signoff/pending``.
+Both were guarded by the writer's registered reset copy, which a start from
+all ones or from a random state holds high until the reset has passed its
+stages. The bench of commit ``8d86044`` holds assertions off through the
+first reset, and ``--only gatesim`` on the same layout then passed every
+run. No whole run was made after that bench change.
+
+Not checked
+-----------
 
 The rtl check rests 861 of its 8,980 compare points on random cycles. The
-DRC deck was drawn on 36 of the die's 65 windows, and 13,138 markers of the
-rules that stock blocks also break were not judged.
+DRC deck ran on 36 of the die's 65 windows, and 13,138 markers of the rules
+that stock blocks also break were not judged.

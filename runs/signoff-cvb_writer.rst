@@ -83,15 +83,17 @@ and the read path fails in the RTL's gather of the eight banks. The routing
 record gives both and the changes proposed. The first run met setup
 (+25.3 ps) with the pins in the middle of the west edge.
 
-``gatesim`` fails in all 24 runs, on the synthesized and the final netlist
-alike, from every start::
+``gatesim`` failed in all 24 runs of the last whole sign-off, on the
+synthesized and the final netlist alike, from every start::
 
     [0] %Error: cvb_tile.sv:90: Assertion failed in cvb_tb.dut.u_tile3: 'assert' failed.
 
 The bench simulates the tiles as RTL around the writer, and this assertion
-is guarded by the tile's registered reset copy, which is high from the start
-until the reset has passed its stages. It needs a guard that waits for
-reset. Both items stand in ``signoff/pending``.
+was guarded by the tile's registered reset copy, which is high from the
+start until the reset has passed its stages. The bench of commit
+``8d86044`` holds assertions off through the first reset, and
+``--only gatesim`` on the same layout then passed every run. The slack item
+stands in ``signoff/pending``.
 
 Not checked
 -----------
