@@ -28,12 +28,18 @@ Run Change                            After     After     Final     Final     Si
 7   straps at 3.6 um, row halo 1 um   -30.9     failed    \-        \-        \-
 8   new netlist, halo 2 um, SRAM      -36.6     -111.1    -72.3     +9.3      -83.9
     clock one stage early
+9   SRAM clock one stage earlier      -59.4     -161.3    -133.2    +11.0     \-
+    still
 === ================================= ========= ========= ========= ========= ==========
 
 Run 7 stopped in global routing with ``GRT-0232``, 6% of the die asking for
 more tracks than detailed routing can fill. Runs 2 to 5 had the same
 placement. A further run of 8 with ``-all_gains`` on the
-repair after routing ended at the same -72.3 ps.
+repair after routing ended at the same -72.3 ps. Run 9 tried to give the
+read paths out of the SRAMs the 82 ps of setup that the writes into them
+had to spare in run 8. The worst read path went from -34.6 to -58.0 ps and
+the scan inputs lost 60 ps, so the change was taken back, and the last
+layout is that of run 8, made again from the same inputs.
 
 Figures of the last run:
 
