@@ -77,11 +77,10 @@ proc nearest_leaf { leaves x y } {
   return $nearest
 }
 
-# Each SRAM gets a buffer of its own at its clock pin, fed from the net two
-# levels above the nearest ungated leaf, so it is clocked somewhat ahead of
-# the registers around it. The SRAM asks 50 ps of hold on every input,
-# which then needs fewer hold buffers, and its read paths gain the time. The pin takes 25 fF, so the buffer is a strong one and not
-# the leaf's size, which was BUFx4 at some SRAMs and left them 85 ps late.
+# Each SRAM gets a strong buffer of its own at its 25 fF clock pin, fed from
+# the net two levels above the nearest ungated leaf, so that it is clocked a
+# little ahead of the registers around it. Its 50 ps of hold on every input
+# then needs fewer hold buffers, and its read paths gain the time.
 set index 0
 set buffer_leaves [lmap leaf $leaves { expr { [regexp {^BUF} [[$leaf getMaster] getName]] ? $leaf : [continue] } }]
 if { [llength $::sram_clock_pins] > 0 && [llength $buffer_leaves] == 0 } {
@@ -103,7 +102,11 @@ foreach pin $::sram_clock_pins {
   [$buffer findITerm Y] connect $leaf_net
   $pin connect $leaf_net
   set macro_box [[$pin getInst] getBBox]
-  set x [expr { $pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - [[$buffer getMaster] getWidth] : [$macro_box xMax] }]
+  if { $pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
+    set x [expr { [$macro_box xMin] - [[$buffer getMaster] getWidth] }]
+  } else {
+    set x [$macro_box xMax]
+  }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   puts "clock tree: [[$pin getInst] getName] on [$buffer getName] beside [$nearest getName]"
