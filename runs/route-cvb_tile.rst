@@ -35,7 +35,7 @@ TNS, slow corner                0            0
 Worst hold, fast corner         +9.8 ps      +12.4 ps
 Global route overflow           2 tracks     1 track
 Router markers                  0            0
-Cell area with taps and fill    3,181 um2    3,210 um2
+Cell area with taps, no fill    3,181 um2    3,210 um2
 Utilization                     59%          59%
 =============================== ============ ============
 

@@ -50,7 +50,7 @@ Clock latency, slow corner      373 to 388 ps, tree skew 15 ps
 Global route overflow           4,470 tracks (3,819 on M6), 6% of the die
                                 above capacity
 Router markers                  6, all between SRAM obstructions
-Cell area with SRAMs and fill   26,075 um2, 54% utilization
+Cell and SRAM area, no fill     26,075 um2, 54% utilization
 =============================== ===========================================
 
 IR drop and the strap pitch
