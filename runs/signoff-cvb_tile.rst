@@ -1,12 +1,15 @@
 Sign-off of cvb_tile
 ====================
 
-The whole sign-off ran twice on the routed tile, with
+The whole sign-off ran three times on the routed tile, with
 ``signoff run signoff/cvb_tile.toml --out build/signoff/cvb_tile``, both
 modes and every check. The first run read the layout of flow commit
-``f1476d6``, and the last the layout of flow commit ``1e03de8``, with
-``--record``, which wrote the tile's rows of ``runs/signoff.csv``. Between
-them ``--only slack,electrical,clocks`` confirmed the port buffer fix. The
+``f1476d6``. The second read the layout of flow commit ``1e03de8``, with
+``--record``, which wrote the tile's rows of ``runs/signoff.csv``. The third
+read the same layout, made again by the flow of commit ``c7a8356`` with the
+same result, and the bench of commit ``8d86044``, and ended in
+``SIGNOFF PASS cvb_tile``. Between the first two,
+``--only slack,electrical,clocks`` confirmed the port buffer fix. The
 netlist is that of RTL commit ``3973f3d``.
 
 Results
@@ -15,8 +18,8 @@ Results
 =============================== ============ ============
 Figure                          First run    Last run
 =============================== ============ ============
-Verdict                         FAIL         FAIL
-Failed checks                   gatesim,     gatesim
+Verdict                         FAIL         PASS
+Failed checks                   gatesim,     none
                                 electrical,
                                 record
 Setup slack, function, SS       +33.4 ps     +40.2 ps
@@ -31,11 +34,11 @@ Utilization                     58.8%        59.3%
 Router and DRC markers          0            0
 =============================== ============ ============
 
-Every layout check passed in both runs: placement and taps, grid, routing
+Every layout check passed in all runs: placement and taps, grid, routing
 with no marker, DRC of the GDS on 36 of its 65 windows, LVS by tracing,
-power and IR drop. The timing checks (slack, clocks, electrical, sdc,
-constrained, exceptions, corners, parasitics) pass in the last run, as do
-equivalence with the synthesized netlist and the RTL check.
+power and IR drop. In the last run all 27 checks that apply pass, among
+them every timing check, equivalence with the synthesized netlist, the RTL
+check, gate-level simulation and the record of the figures.
 
 Fixed between the runs
 ----------------------
@@ -53,12 +56,12 @@ stay within their limits of 44.5 ps and 60 ps::
     0.020991 ns (at most 0.04445), scan_lockup_0/CLK at 0.2562, mean 0.2352; 0 of 295 port registers over
 
 ``record`` failed in the first run because ``runs/signoff.csv`` had no row
-for the tile, and the last run wrote them.
+for the tile, and the second run wrote them.
 
 Function at gate level
 ----------------------
 
-``gatesim`` failed in all 24 runs of the last whole sign-off, on the
+``gatesim`` failed in all 24 runs of the second whole run, on the
 synthesized and on the final netlist alike. The bench simulates the rest of
 the block as RTL around the tile, and the writer's assertions fired before
 reset had reached the writer::
@@ -69,8 +72,7 @@ reset had reached the writer::
 Both were guarded by the writer's registered reset copy, which a start from
 all ones or from a random state holds high until the reset has passed its
 stages. The bench of commit ``8d86044`` holds assertions off through the
-first reset, and ``--only gatesim`` on the same layout then passed every
-run. No whole run was made after that bench change.
+first reset, and every run then passed.
 
 Not checked
 -----------
