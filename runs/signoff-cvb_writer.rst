@@ -1,12 +1,15 @@
 Sign-off of cvb_writer
 ======================
 
-The whole sign-off ran twice on the routed writer, with
+The whole sign-off ran three times on the routed writer, with
 ``signoff run signoff/cvb_writer.toml --out build/signoff/cvb_writer``, both
 modes and every check. The first run read run 1 of the routing record
 (flow commit ``f1476d6``, netlist of the writer RTL before ``ae5dc72``). The
-last run read run 8 (flow commit ``1e03de8``, netlist of ``ae5dc72``), with
-``--record``, which wrote the writer's rows of ``runs/signoff.csv``. In
+second read run 8 (flow commit ``1e03de8``, netlist of ``ae5dc72``), with
+``--record``, which wrote the writer's rows of ``runs/signoff.csv``. The
+third read the same layout, made again by the flow of commit ``c7a8356``
+with the same result, and the bench of commit ``8d86044``, and ended in
+``SIGNOFF OPEN cvb_writer``, with 27 checks passed and slack open. In
 between, ``--only power,ir`` and ``--only slack,electrical`` judged the
 layouts that the routing record lists.
 
@@ -16,9 +19,9 @@ Results
 =============================== ============ ============
 Figure                          First run    Last run
 =============================== ============ ============
-Verdict                         FAIL         FAIL
-Failed checks                   gatesim,     gatesim,
-                                structure,   slack
+Verdict                         FAIL         OPEN
+Failed checks                   gatesim,     slack, on the
+                                structure,   pending list
                                 ir, record
 Setup slack, function, SS       +25.3 ps     -83.9 ps
 Setup slack, function, TT       not kept     -14.0 ps
@@ -34,7 +37,8 @@ Router and DRC markers          0            0
 In the last run every layout check passes: placement and taps, macros,
 grid, routing, DRC on the deck's windows, LVS by tracing with the SRAMs as
 black boxes, power and IR drop. So do equivalence, the RTL check, structure,
-crossings, bench, coverage, mutants and the timing checks other than slack.
+crossings, bench, coverage, mutants, gate-level simulation, the record and
+the timing checks other than slack.
 
 Fixed between the runs
 ----------------------
@@ -83,7 +87,7 @@ and the read path fails in the RTL's gather of the eight banks. The routing
 record gives both and the changes proposed. The first run met setup
 (+25.3 ps) with the pins in the middle of the west edge.
 
-``gatesim`` failed in all 24 runs of the last whole sign-off, on the
+``gatesim`` failed in all 24 runs of the second whole run, on the
 synthesized and the final netlist alike, from every start::
 
     [0] %Error: cvb_tile.sv:90: Assertion failed in cvb_tb.dut.u_tile3: 'assert' failed.
@@ -91,9 +95,8 @@ synthesized and the final netlist alike, from every start::
 The bench simulates the tiles as RTL around the writer, and this assertion
 was guarded by the tile's registered reset copy, which is high from the
 start until the reset has passed its stages. The bench of commit
-``8d86044`` holds assertions off through the first reset, and
-``--only gatesim`` on the same layout then passed every run. The slack item
-stands in ``signoff/pending``.
+``8d86044`` holds assertions off through the first reset, and every run
+then passed. The slack item stands in ``signoff/pending``.
 
 Not checked
 -----------
