@@ -34,7 +34,7 @@ export ROW_MIN_WIDTH = 2
 
 # grid
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
-export M7_STRAP_PITCH = 10.8
+export M7_STRAP_PITCH = 5.4
 export MESH_WIDTH = 1.6
 export MESH_PITCH = 5.4
 export V6_CUT_PITCH = 0.078
@@ -53,6 +53,7 @@ export LINE_SRAM = fakeram7_64x256
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_STEP = 34
 export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_REACH = 40
 export INSERTION_DIR ?= $(LEVEL_DIR)/../../build/flow/cvb/insertion

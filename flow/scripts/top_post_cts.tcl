@@ -156,7 +156,8 @@ estimate_parasitics -placement
 # its view, which in the writer is that of a late SRAM, not of its
 # registers. Each partition clock pin is therefore delayed by buffers until
 # it leads the top's registers by the mean insertion delay of the
-# partition's own registers, measured on its own tree.
+# partition's own registers, measured on its own tree. A buffer goes in only
+# while the pin is early by more than half the delay that one adds.
 set index 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -171,7 +172,8 @@ foreach inst [$block getInsts] {
   lassign [box_centre [[$inst findITerm clk] getBBox]] pin_x pin_y
   set added 0
   set before [get_property $pin arrival_max_rise]
-  while { [get_property $pin arrival_max_rise] < $target - 5.0 && $added < 12 } {
+  while { [get_property $pin arrival_max_rise] < $target - $::env(CLOCK_DELAY_STEP) / 2.0 \
+    && $added < 12 } {
     insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $pin \
       -location [list [expr { double($pin_x) / $units }] [expr { double($pin_y) / $units }]] \
       -buffer_name partition_clock_delay_$index -net_name partition_clock_delay_$index
