@@ -3,7 +3,7 @@ Routing of cvb
 
 The top was taken from placement through its clock tree, repair after the
 tree, global and detailed routing on M2 to M7, filler cells, the final
-report and the GDS merge, at commit ``b8572a0``. The partitions came in as
+report and the GDS merge, at commit ``aa236ac``. The partitions came in as
 the views that the partition flow wrote from their routed databases, and
 as their routed GDS. The netlist was synthesized at the same commit. The
 flow ran with four threads::
@@ -28,16 +28,17 @@ Clock tree
 The clock enters at (159.3, 0) um under the tile column. Its root buffer
 drives one trunk north through the tile column to (188.0, 103.4) um, where
 it splits into the writer's branch and the branch to the tiles and the west
-region. The tree has 229 buffers, 13 levels and 1,471 sinks.
+region. The tree has 241 buffers, 12 levels and 1,471 sinks.
 
 The tree builder reaches a partition's clock pin early by the largest
 insertion delay in its timing view. In the writer that is the clock of its
-latest cost SRAM, after its registers, so the writer pin came 34.5 ps too
+latest cost SRAM, after its registers, so the writer pin came 26.7 ps too
 early against the top's registers in this run, and 120 ps with the
 writer's earlier views. The post-tree hook therefore
-delays each partition clock pin with ``BUFx2_ASAP7_75t_R`` cells until it
-leads the mean of the top's registers by the mean insertion delay of that
-partition's own registers. The six line SRAM clock pins are held off the
+delays each partition clock pin with ``BUFx2_ASAP7_75t_R`` cells, while it
+is early by more than half of one buffer (17 ps), against the mean of the
+top's registers less the mean insertion delay of that partition's own
+registers. The writer took one buffer and the tiles none. The six line SRAM clock pins are held off the
 net while the tree is built. Each is then driven by a ``BUFx12f`` at its
 pin edge, fed beside the leaf within 40 um whose arrival is nearest the
 registers' mean.
@@ -48,10 +49,10 @@ Arrivals at the slow corner after extraction:
 Sink                            Pin (ps)     Insertion    Registers (ps)
                                              (ps)
 =============================== ============ ============ ==============
-top registers, mean of 1,466    501.5        \            501.5
-``u_tile0`` to ``u_tile3``      262.1-262.5  243.3        505.4-505.8
-``u_writer``                    154.8        356.4        511.2
-line SRAMs                      501.4-516.3  \            \
+top registers, mean of 1,466    486.0        \            486.0
+``u_tile0`` to ``u_tile3``      229.1-231.1  243.3        472.4-474.4
+``u_writer``                    143.4        356.4        499.8
+line SRAMs                      484.8-506.1  \            \
 =============================== ============ ============ ==============
 
 The repair after the tree read ``constraints/cvb_func.sdc`` again with
@@ -68,9 +69,9 @@ Timing from the final report, function mode, extracted parasitics:
 ================================= ============ ============
 Figure                            Slow         Fast
 ================================= ============ ============
-WNS                               -94.2 ps     +93.2 ps
-TNS                               -813.2 ps    0
-Worst hold                        +39.9 ps     +14.6 ps
+WNS                               -75.3 ps     +98.2 ps
+TNS                               -840.1 ps    0
+Worst hold                        +40.5 ps     +14.6 ps
 Worst hold, ``scan_en`` free      \            +14.6 ps
 ================================= ============ ============
 
@@ -78,20 +79,21 @@ Worst hold, ``scan_en`` free      \            +14.6 ps
 Figure                            Value
 ================================= ==================
 Die                               468.504 x 211.14 um
-Cells (no fill, taps or macros)   13,166
-Cell area                         1,602.9 um2
+Cells (no fill, taps or macros)   14,216
+Cell area                         1,723.0 um2
 Hold buffers (tree, global
-route, detailed route)            1,293 + 999 + 293
+route, detailed route)            1,606 + 1,360 + 168
 Global route overflow             1 track on 1 edge
-Tightest global route area        104% at (46.7, 132.2) um
+Tightest global route area        104% at (45.6, 84.4) um
 Router violations                 0
-Wire length (signal)              167,927 um
-Vias                              116,984
+Wire length (signal)              167,418 um
+Vias                              120,778
 ================================= ==================
 
 Every failing setup endpoint is a scan hop between partitions, where a
 tile's segment ends on a lockup latch that opens at the falling edge. The
-worst is ``u_tile3/scan_out[13]`` to ``u_writer/scan_in[13]``:
+worst, ``u_tile3/scan_out[13]`` to ``u_writer/scan_in[13]``, in the layout
+of ``b8572a0`` (-75.3 ps in the final one):
 
 .. code-block:: none
 
@@ -111,10 +113,10 @@ tile's own registers are clocked (401.3 ps from its pin, of which 243.3 ps
 is its insertion delay). The writer view's setup time of -21.9 ps against
 an insertion delay of 356.4 ps leaves about 320 ps from ``scan_in`` to its
 first flop. Together they take more than the half period. The tile-to-tile
-hops fail the same way, by up to 46.6 ps, with 35 ps of top wire across the
-channel. Of the 37 failing endpoints 9, 11, 9 and 8 start at ``u_tile0``
-to ``u_tile3``. The worst path that is not a scan hop, ``cost_ready`` to
-``u_writer/cost_ready``, meets by 1.8 ps.
+hops fail the same way, by up to 55.1 ps, with 35 ps of top wire across the
+channel. Of the 44 failing endpoints 11, 14, 11 and 8 start at ``u_tile0``
+to ``u_tile3``. The worst path that is not a scan hop,
+``u_writer/cost_data[18]`` to its port, meets by 0.2 ps.
 
 Runs that changed the scripts
 -----------------------------
@@ -126,8 +128,10 @@ Router violations at the SRAM     12 (shorts and       0
 stacks                            spacing on M4)
 Line SRAM clocks that differ      5 of 6               0
 from the synthesized netlist
-Static drop, VSS                  2.31%                0.94%
-Static drop, VDD                  1.57%                0.72%
+Static drop at the line SRAMs,    2.31%                0.94%
+VSS, without partition power
+Static drop into the writer,      2.81%                2.07%
+VDD, with its 106 mW
 ``u_writer/clk`` against its aim  -34.5 ps             -2.1 ps
 Line SRAM clock after the         up to 56 ps          up to 40 ps
 registers' mean
@@ -146,9 +150,15 @@ the clock port and refuses clock gates. The tree uses ``CKINVDC``
 inverters, so this walk does not match cell names.
 
 The drop was judged by sign-off at the bump sites of ``flow/cvb/bumps.toml``.
-Its peak sat at the west line SRAMs, where the nearest VSS bumps are 20 um
-away. Halving the M8 and M9 pitch to 5.4 um put twice the straps under
-each pad and halved the mesh resistance.
+Before the partitions' own runs existed, its peak sat at the west line
+SRAMs, where the nearest VSS bumps are 20 um away. Halving the M8 and M9
+pitch to 5.4 um put twice the straps under each pad and halved the mesh
+resistance. Once sign-off counted the writer with the 106 mW of its own
+run, the peak moved into the writer. Sign-off draws that current from the
+middle of each of the writer's M6 supply pins, and with M7 straps 10.8 um
+apart 1.6 mA ran 5.2 um along the 0.288 um pin to the nearest strap. M7
+straps at 5.4 um shortened that run to 1.1 um. Straps of 2.0 um on M8 and
+M9 left 249 spacing markers in the router and were not kept.
 
 A copy of the nearest leaf drove the 25 fF SRAM clock pin at 85 ps of slew.
 The ``BUFx12f`` and the choice by arrival cut the lag behind the registers
@@ -160,7 +170,7 @@ Not done or unchecked
 
 The scan hops above stay open. They need the tile's lockup latch nearer its
 ``scan_out`` pins and the writer's chains to start nearer its ``scan_in``
-pins. The delay buffers put a tile pin within one buffer (about 34 ps) of
-its aim, so the tiles' registers are clocked about 4 ps after the top's.
-Flat timing across the levels, and the budget correlation at the partition
-ports, were not run.
+pins. The drop into the writer stays 0.07 points over its limit. The
+tiles' registers are clocked 12 to 14 ps before the top's and the writer's
+14 ps after, within half a delay buffer. Flat timing across the levels, and
+the budget correlation at the partition ports, were not run.

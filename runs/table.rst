@@ -22,5 +22,5 @@ cvb_tile     1e03de8   sign-off      +40.2     0          +11.9  n/a      0     
 cvb_writer   f1476d6   route         -2.5      -2.5       +6.0   1,458    6     not kept
 cvb_writer   1e03de8   route         -72.3     -285.6     +9.3   4,470    6     26,075
 cvb_writer   1e03de8   sign-off      -83.9     -356.6     +7.8   n/a      0     25,826
-cvb          b8572a0   route         -94.2     -813       +14.6  1        0     81,979
+cvb          aa236ac   route         -75.3     -840       +14.6  1        0     82,099
 ============ ========= ============= ========= ========== ====== ======== ===== ==========
