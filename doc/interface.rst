@@ -164,17 +164,17 @@ cycles per strip, steady state       ``16 * (D - 1 + W)``, 2,032 at ``W = 64``
 trigger to first line read           3 cycles
 left line read to bank write (L)     14 cycles, the read and write cycles both
                                      counted
-last bank write to first beat        3 cycles
+last bank write to first beat        4 cycles
 ==================================== =========================================
 
 The trigger of a strip is the accepted input beat that completes the last of
 its inputs: its last left pixel, or the last right pixel that it needs
 (column ``xs + W - 1 - offset``), whichever comes later. For a strip that
 starts with the block idle and ``cost_ready`` high, the strip's first output
-beat is therefore seen ``16 * (D - 1 + W) + L + 3`` cycles after the trigger
+beat is therefore seen ``16 * (D - 1 + W) + L + 4`` cycles after the trigger
 (the first line read 3 cycles after it, the last read ``16 * (D - 1 + W) - 2``
 cycles after the first, the last bank write ``L - 1`` cycles after that, and
-the first beat 3 cycles after the write).
+the first beat 4 cycles after the write).
 
 Reset
 ~~~~~

@@ -200,9 +200,14 @@ Reader. When the current read half is full the reader sends the strip in the
 order of the interface manual, one beat a cycle while ``cost_ready`` allows,
 reading one word from each of the two banks of a beat. The reader takes the
 strip's width and offset from its record of the half. After the half's last
-read it marks the half free and turns to the other half. The output registers
-and a skid register at the east edge keep the stream at full rate, and
-``cost_ready`` reaches only the enables of those registers.
+read it marks the half free and turns to the other half. The read data of
+the eight banks is gathered and registered once before the east edge, since
+the SRAMs stand up to the partition's height from the output registers. Two
+reads can then be in flight, so the reader issues a read only while the
+output register, three skid entries and the reads in flight leave a place
+free. The output register and the skid entries at the east edge keep the
+stream at one beat a cycle, and ``cost_ready`` reaches only the enables of
+those registers.
 
 Back-pressure
 ~~~~~~~~~~~~~

@@ -104,7 +104,7 @@ module cvb_writer
   cvb_writer_input u_input (
     .clk          (clk),
     .reset_n      (reset_n),
-    .word_valid   ({word3_valid, word2_valid, word1_valid, word0_valid}),
+    .word_valid   (word0_valid),
     .word_data    ({word3_data, word2_data, word1_data, word0_data}),
     .word_column  (word0_column),
     .word_group   (word0_group),

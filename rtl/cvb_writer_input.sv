@@ -3,7 +3,7 @@ module cvb_writer_input
 (
   input  logic                            clk,
   input  logic                            reset_n,
-  input  logic [TILES-1:0]                word_valid,
+  input  logic                            word_valid,
   input  logic [TILES-1:0][8*UNITS-1:0]   word_data,
   input  logic [5:0]                      word_column,
   input  logic [2:0]                      word_group,
@@ -28,20 +28,19 @@ module cvb_writer_input
     if (!reset_n) begin
       step_valid <= 1'b0;
     end else begin
-      step_valid <= word_valid[0];
+      step_valid <= word_valid;
     end
   end
 
-  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
-    always_ff @(posedge clk) begin
-      if (word_valid[tile]) begin
-        data[tile] <= word_data[tile];
-      end
-    end
+  // The tiles run in step, so the valid of tile 0 marks all four words, and the
+  // words are taken in every cycle. Only a cycle after a valid one reads
+  // them, and an enable would load each valid with 128 register pins.
+  always_ff @(posedge clk) begin
+    data <= word_data;
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid[0]) begin
+    if (word_valid) begin
       column <= word_column;
       group <= word_group;
       step_strip <= word_strip;

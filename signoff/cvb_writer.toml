@@ -76,10 +76,10 @@ reason = "each scan segment ends on a lockup latch that holds its last bit for h
 
 [[allow]]
 what = "unread_input"
-names = ["word1_column", "word1_group", "word1_strip", "word1_last",
-         "word2_column", "word2_group", "word2_strip", "word2_last",
-         "word3_column", "word3_group", "word3_strip", "word3_last"]
-reason = "tiles 1 to 3 repeat the tags of tile 0, so the writer reads tile 0's tags alone and only the bench's assertions read the others"
+names = ["word1_valid", "word1_column", "word1_group", "word1_strip", "word1_last",
+         "word2_valid", "word2_column", "word2_group", "word2_strip", "word2_last",
+         "word3_valid", "word3_column", "word3_group", "word3_strip", "word3_last"]
+reason = "tiles 1 to 3 repeat the valid and tags of tile 0, so the writer reads tile 0's alone and only the bench's assertions read the others"
 
 # the writer alone at its own ports, with steps the top never sends, such as two in a row for one bank
 [[extra_bench]]

@@ -376,7 +376,7 @@ module cvb_tb;
     run_stream(9 * strip_time(width));
 
     // strip 0 starts with the block idle, its trigger is its last right pixel
-    latency = first_beat_cycle[0] - accept_cycle[trigger] - strip_time(width) - 3;
+    latency = first_beat_cycle[0] - accept_cycle[trigger] - strip_time(width) - 4;
     $display("FIGURE strip_cycles %0d", first_beat_cycle[4] - first_beat_cycle[3]);
     $display("FIGURE latency_cycles %0d", latency);
   endtask
