@@ -64,3 +64,39 @@ $(LEVELS:%=early-%): early-%: $(SYNTH_DIR)/$$*/$$*.v
 .PHONY: $(PARTITIONS:%=early-placed-%)
 $(PARTITIONS:%=early-placed-%): early-placed-%:
 	signoff run signoff/$*.toml --early $(call flow_results,$*)/3_place.def --out $(EARLY_DIR)/$*-placed
+
+# Every level from a clean checkout to GDS and its views, the whole sign-off
+# of each level in turn (the top's 'levels' check reads the partitions'
+# runs), then the project's own checks on the flat routed design.
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) place-cvb_tile place-cvb_writer
+	$(MAKE) final-cvb_tile final-cvb_writer
+	$(MAKE) views-cvb_tile views-cvb_writer
+	$(MAKE) place-cvb
+	$(MAKE) route-cvb
+	$(MAKE) final-cvb
+	$(MAKE) views-cvb
+	$(MAKE) signoff-cvb_tile
+	$(MAKE) signoff-cvb_writer
+	$(MAKE) signoff-cvb
+	$(MAKE) checks check-cases
+
+# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
+# extracted SPEF and the constraints of both modes.
+HANDOFF_DIR := build/handoff
+
+handoff_views = $(call flow_results,$(1))/6_final.gds $(call flow_results,$(1))/6_final.v \
+	$(call flow_results,$(1))/6_final.spef $(ABSTRACT_WORK)/$(1)/$(1).lef \
+	$(foreach corner,slow typical fast,$(ABSTRACT_WORK)/$(1)/$(1)_$(corner).lib)
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	for level in $(LEVELS); do mkdir -p $(HANDOFF_DIR)/$$level; done
+	$(foreach level,$(LEVELS),cp $(call handoff_views,$(level)) $(HANDOFF_DIR)/$(level)/ && \
+		cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc constraints/$(level)_ports.sdc \
+		$(HANDOFF_DIR)/$(level)/ &&) true
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > manifest.txt
+	@echo "hand-off views in $(HANDOFF_DIR)"

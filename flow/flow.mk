@@ -118,9 +118,10 @@ views-$(1):
 			VIEW_SDC=$(FLOW_WORK)/abstract/$(1)/$(1)_func.sdc VIEW_DIR=$(FLOW_WORK)/abstract/$(1) || exit 1; \
 	done
 
-# the whole sign-off of the routed partition, one run on the machine at a time
+# the whole sign-off of the routed partition, one whole run on the machine at a
+# time, beside which runs of some groups may go
 signoff-$(1):
-	! pgrep -f "signoff run" > /dev/null || { echo "another sign-off is running"; exit 1; }
+	! pgrep -af "[s]ignoff run" | grep -qv -e "--only" -e "--early" || { echo "another whole sign-off is running"; exit 1; }
 	signoff run signoff/$(1).toml --out build/signoff/$(1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_later_rule,$(level))))

@@ -24,9 +24,9 @@ step() {
   fi
 }
 
-# RTL, bench and mutants at each level
+# RTL, bench, coverage and mutants at each level
 for level in cvb_tile cvb_writer cvb; do
-  step "rtl $level" signoff run signoff/$level.toml --only lock,design,bench,mutants --out $out/rtl-$level
+  step "rtl $level" signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out $out/rtl-$level
 done
 step "units 12 and 20" scripts/units_check.sh
 

@@ -123,5 +123,22 @@ final-cvb:
 # SIGNOFF_FLAGS=--record after a change that moves its figures. The bracket
 # keeps the check from finding its own shell.
 signoff-cvb:
-	! pgrep -f "[s]ignoff run" > /dev/null || { echo "another sign-off is running"; exit 1; }
+	! pgrep -af "[s]ignoff run" | grep -qv -e "--only" -e "--early" || { echo "another whole sign-off is running"; exit 1; }
 	signoff run signoff/cvb.toml $(SIGNOFF_FLAGS) --out build/signoff/cvb
+
+# The top's own views for integration, from its final database, each corner
+# in a session of its own and without the constraints' driving cells.
+.PHONY: views-cvb
+views-cvb:
+	test -f $(TOP_RESULTS)/6_final.odb -a -f $(TOP_RESULTS)/6_final.spef
+	rm -rf $(ABSTRACT_WORK)/cvb
+	mkdir -p $(ABSTRACT_WORK)/cvb
+	sed '/^set_driving_cell/d' constraints/cvb_ports.sdc > $(ABSTRACT_WORK)/cvb/cvb_ports.sdc
+	sed '/^set_driving_cell/d' constraints/cvb_func.sdc > $(ABSTRACT_WORK)/cvb/cvb_func.sdc
+	$(top_make) OPENROAD_EXE=$(OPENROAD_EXE) run RUN_SCRIPT=$(abspath flow/scripts/abstract_lef.tcl) \
+		RUN_LOG_NAME_STEM=views_lef ABSTRACT_DIR=$(ABSTRACT_WORK)/cvb ABSTRACT_DATABASE=$(TOP_RESULTS)/6_final.odb
+	for corner in slow typical fast; do \
+		$(top_make) OPENROAD_EXE=$(OPENROAD_EXE) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+			VIEW_SDC=$(ABSTRACT_WORK)/cvb/cvb_func.sdc VIEW_DIR=$(ABSTRACT_WORK)/cvb || exit 1; \
+	done

@@ -1,6 +1,8 @@
 # one corner a session, so that no view takes another corner's delays
 set corner $::env(VIEW_CORNER)
-if { $corner eq "typical" } {
+if { $corner eq "typical" && [info exists ::env(TYPICAL_LIB_FILES)] } {
+  set libs $::env(TYPICAL_LIB_FILES)
+} elseif { $corner eq "typical" } {
   set libs $::env(TC_NLDM_LIB_FILES)
   if { [info exists ::env(ADDITIONAL_LIBS)] } {
     lappend libs {*}$::env(ADDITIONAL_LIBS)
