@@ -430,7 +430,15 @@ Level               Ports                Delay (ps) Derivation
 =================== ==================== ========== ==================================
 
 A partition's ``scan_in`` counts from half the period, because the previous
-segment ends on a lockup latch that opens at the falling edge. These budgets
+segment ends on a lockup latch that opens at the falling edge. In function
+mode no scan flip-flop takes its scan input, but the kit's scan flip-flop has
+one setup check on ``SI`` that no condition on ``SE`` turns off. The function
+mode constraints of the writer and the top therefore take the setup check off
+the paths into the scan inputs, and keep their hold check. Shift mode times
+those paths in full. The scan chain check shows on the routed netlists that
+each net from a scan input, a lockup latch or a segment's ``scan_out``
+reaches only the chain's next element, and that every ``SE`` pin is driven
+from ``scan_en`` through buffers alone. These budgets
 come from the floorplan. They are derived again from the top's timing after
 its clock tree, and held within 25 ps of the flat extracted slack at every
 partition port.

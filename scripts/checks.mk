@@ -92,7 +92,9 @@ check-scan: check-flat-inputs check-cell-models
 	@echo "scan shift: 16 chains shifted through every level"
 
 # A writer netlist with one scan input tied low must be refused by the trace,
-# and by the shift against the chains of the intact netlists.
+# and by the shift against the chains of the intact netlists. One with a scan
+# enable pin tied low, and one where a scan input also feeds logic, must be
+# refused by the trace, since function mode's constraints rest on both.
 check-scan-cases: check-scan
 	rm -rf $(CHECK_DIR)/scan-bad
 	mkdir -p $(CHECK_DIR)/scan-bad
@@ -108,6 +110,15 @@ check-scan-cases: check-scan
 		$$(cat netlists.f) $(abspath scripts/scan_shift_tb.sv) $(call check_sim_top,scan_shift_tb) > shift.log 2>&1)
 	grep -E '^SHIFT chain [0-9]+ .* errors [1-9]' $(CHECK_DIR)/scan-bad/shift.log
 	@echo "scan shift refused tests/cases/scan_break.sed"
+	for case in scan_enable_break:'not from scan_en through buffers' scan_reach_break:'also reaches'; do \
+		sed -f tests/cases/$${case%%:*}.sed $$(grep -m1 cvb_writer $(FLAT_DIR)/netlists.f) \
+			> $(CHECK_DIR)/scan-bad/cvb_writer.v && \
+		! cmp -s $$(grep -m1 cvb_writer $(FLAT_DIR)/netlists.f) $(CHECK_DIR)/scan-bad/cvb_writer.v && \
+		! python3 scripts/scan_chains.py $(CHECK_DIR)/scan-bad/chains.svh $$(cat $(CHECK_DIR)/scan-bad/netlists.f) \
+			> $(CHECK_DIR)/scan-bad/$${case%%:*}.txt && \
+		grep "FAIL, .*$${case#*:}" $(CHECK_DIR)/scan-bad/$${case%%:*}.txt && \
+		echo "the chain trace refused tests/cases/$${case%%:*}.sed" || exit 1; \
+	done
 
 # left line read to cost bank write on the flat netlist, from a short stream
 LATENCY_STREAM := tests/cases/latency_stream.hex

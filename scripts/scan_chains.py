@@ -45,6 +45,11 @@ def trace(modules, loads, chain):
     flops = 0
     inversions = 0
     segments = []
+    # A net that starts at a scan input, a lockup latch or a segment's
+    # scan_out carries scan data alone, and must reach nothing but the
+    # chain's next element: function mode's constraints take the setup check
+    # off these paths.
+    strict = True
     for _ in range(1_000_000):
         module_name, parent = stack[-1]
         module = modules[module_name]
@@ -60,6 +65,7 @@ def trace(modules, loads, chain):
                     fail(f"chain {chain} leaves the top at {port}")
                 return flops, inversions, segments
             stack.pop()
+            strict = True
             upper, connections = parent
             base, index = port.split("[")
             nets = connections[base]
@@ -83,6 +89,8 @@ def trace(modules, loads, chain):
                     frontier.append((module.net(single(connections, "Y")), inverted))
                 elif cell.startswith(("INV", "CKINV")) and pin == "A":
                     frontier.append((module.net(single(connections, "Y")), inverted ^ 1))
+                elif strict:
+                    fail(f"chain {chain}: scan net {current} in {module_name} also reaches {name}/{pin} ({cell})")
             for port in module.ports:
                 if port.startswith("scan_out") and module.ports[port] == "output" and module.net(port) == current \
                         and current != net:
@@ -99,16 +107,60 @@ def trace(modules, loads, chain):
             segments.append(f"{name}")
             stack.append((cell, (module_name, connections)))
             net = pin
+            strict = True
             continue
         if pin == "SI":
+            strict = False
             flops += 1
             inversions += 1 if "QN" in connections else 0
             net = single(connections, "QN") or single(connections, "Q")
         else:
+            strict = True
             net = single(connections, "Q")
         if net is None:
             fail(f"chain {chain} ends at {name}, whose output is open")
     fail(f"chain {chain} does not end")
+
+
+def drivers_of(module):
+    table = {}
+    for cell, name, connections in module.instances:
+        for pin in OUTPUT_PINS:
+            for net in connections.get(pin, []):
+                table[module.net(net)] = (cell, name, connections)
+    return table
+
+
+def check_enables(modules):
+    # every scan enable pin (scan flops' SE, clock gates' SE, partitions'
+    # scan_en) is driven from its level's scan_en port through buffers and
+    # pairs of inverters alone, so that the mode's case analysis holds it
+    count = 0
+    for module in modules.values():
+        drivers = drivers_of(module)
+        for cell, name, connections in module.instances:
+            pins = ["scan_en"] if cell in modules else ["SE"]
+            for pin in pins:
+                nets = connections.get(pin)
+                if not nets:
+                    continue
+                net = module.net(nets[0])
+                inversions = 0
+                for _ in range(1000):
+                    if module.ports.get(net) == "input":
+                        break
+                    driver = drivers.get(net)
+                    if driver is not None and driver[0].startswith(("INV", "CKINV")):
+                        inversions += 1
+                    elif driver is None or not driver[0].startswith(("BUF", "HB")):
+                        what = "no driver" if driver is None else f"{driver[1]} ({driver[0]})"
+                        fail(f"{module.name}: {name}/{pin} is driven by {what}, not from scan_en through buffers")
+                    net = module.net(single(driver[2], "A"))
+                if net != "scan_en" or inversions % 2:
+                    fail(f"{module.name}: {name}/{pin} comes from port {net} through {inversions} inverters, "
+                         "not from scan_en through buffers")
+                count += 1
+    print(f"scan enables: {count} pins driven from scan_en through buffers and inverter pairs alone")
 
 
 modules = read(sys.argv[2:])
@@ -116,6 +168,7 @@ for name in ("cvb",) + PARTITIONS:
     if name not in modules:
         fail(f"no module {name} among {' '.join(sys.argv[2:])}")
 loads = loads_of(modules)
+check_enables(modules)
 lengths = []
 inverting = []
 for chain in range(CHAINS):

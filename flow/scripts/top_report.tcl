@@ -21,23 +21,24 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} \
   -format full_clock_expanded >> $report
 
-# worst setup path of each interface, in the log and in full in the report
+# worst path of each interface, in the log and in full in the report
 set missing 0
+set path_delay max
 proc interface_path { label args } {
-  global report missing
-  set paths [find_timing_paths -path_delay max {*}$args]
+  global report missing path_delay
+  set paths [find_timing_paths -path_delay $path_delay {*}$args]
   if { [llength $paths] == 0 } {
     puts [format "%-34s no path" $label]
     incr missing
     return
   }
   set path [lindex $paths 0]
-  puts [format "%-34s slack %8.1f  from %s  to %s" $label [get_property $path slack] \
+  puts [format "%-34s %s slack %8.1f  from %s  to %s" $label $path_delay [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   set file [open $report a]
   puts $file "\n$label"
   close $file
-  report_checks -path_delay max -fields {slew capacitance fanout} \
+  report_checks -path_delay $path_delay -fields {slew capacitance fanout} \
     -format full_clock_expanded {*}$args >> $report
 }
 
@@ -59,9 +60,13 @@ interface_path "tile words to the writer" -to [get_pins {u_writer/word*}]
 interface_path "cost outputs" -to [get_ports {cost_valid cost_data* cost_first cost_last \
   cost_width* cost_offset*}]
 interface_path "cost_ready" -from [get_ports cost_ready]
+
+# Function mode keeps only the hold check on the scan hops between segments.
+set ::path_delay min
 interface_path "scan, top to tile 0" -to [get_pins {u_tile0/scan_in*}]
 interface_path "scan, tile to tile" -to [get_pins {u_tile1/scan_in* u_tile2/scan_in* u_tile3/scan_in*}]
 interface_path "scan, tile 3 to the writer" -to [get_pins {u_writer/scan_in*}]
+set ::path_delay max
 interface_path "scan outputs" -to [get_ports {scan_out*}]
 interface_path "top registers" -from $own -to $own
 
