@@ -15,6 +15,11 @@ export PARTITION_DIE_HEIGHT = 210
 # 0.58% of IR drop. Two thirds of that pitch brings them within 5.7 um.
 export STRAP_PITCH = 3.6
 
+# The read gather and the crossbar crowd the channel of the south row's
+# third pair, where global routing overflowed by 5,840 tracks at the
+# common density. A lower target spreads them, and the overflow halves.
+export PLACE_DENSITY_LB_ADDON = 0.1
+
 # cost SRAMs
 export BANK_SRAM = fakeram_256x128
 export BANK_CHANNEL_SHARE = 60
