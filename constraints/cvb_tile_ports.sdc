@@ -16,39 +16,51 @@ set outside [at_mean_arrival clk]
 set half_period [expr {[get_property [get_clocks clk] period] / 2}]
 
 # Every budget below is the time spent outside the tile, counted from the
-# mean clock arrival. A register and its port buffer take 90 ps, a port
-# buffer and setup 50 ps, and buffered wire about 1 ps/um. Each budget also
-# carries 30 ps for the clock paths that the top and the tile do not share.
+# mean clock arrival. Each is the larger of two figures: the floorplan's
+# estimate (a register and its port buffer 90 ps, a port buffer and setup
+# 50 ps, buffered wire about 1 ps/um, and 30 ps for the clock paths that the
+# top and the tile do not share), and the time outside that the flat timing
+# of the routed design measured after the top's tree, over all four tiles,
+# plus 10 ps and rounded up to 10 ps (make check-budgets at commit 689c4c5).
 
-# The left step comes from the launch registers at the east side of the
+# The left data come from the launch registers at the east side of the
 # top's west region, across the channel and up to 40 um along the tile
-# (90 + 40 + 30 ps).
-set left_inputs [get_ports {left_step left_slice* left_valid left_column* left_group* left_strip left_last}]
-set_input_delay {*}$outside -max 160 $left_inputs
-set_input_delay {*}$outside -min 0 $left_inputs
+# (90 + 40 + 30 ps). The step, valid and last bits reach all four tiles from
+# the launch stage and took up to 231 ps outside.
+set left_data [get_ports {left_slice* left_column* left_group* left_strip}]
+set_input_delay {*}$outside -max 160 $left_data
+set_input_delay {*}$outside -min 0 $left_data
+set left_control [get_ports {left_step left_valid left_last}]
+set_input_delay {*}$outside -max 250 $left_control
+set_input_delay {*}$outside -min 0 $left_control
 
-# Configuration, reset and scan enable come from top registers on nets that
-# span the tile column, about 200 um (90 + 200 + 30 ps).
-set config_inputs [get_ports {config_valid config_set config_scale* config_shift* rst_n scan_en}]
-set_input_delay {*}$outside -max 320 $config_inputs
+# Configuration and scan enable come from top registers on nets that span
+# the tile column, about 200 um (90 + 200 + 30 ps), and took up to 341 ps.
+# The reset copy for the partitions took up to 424 ps.
+set config_inputs [get_ports {config_valid config_set config_scale* config_shift* scan_en}]
+set_input_delay {*}$outside -max 360 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
+set_input_delay {*}$outside -max 440 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # The right chain hops about 100 um along the channel below the previous
-# tile on the top's buffers (90 + 120 + 30 ps in, 120 + 50 + 30 ps out).
-set_input_delay {*}$outside -max 240 [get_ports right_in*]
+# tile on the top's buffers, and took up to 354 ps outside on the way in
+# and 355 ps on the way out.
+set_input_delay {*}$outside -max 370 [get_ports right_in*]
 set_input_delay {*}$outside -min 0 [get_ports right_in*]
-set_output_delay {*}$outside -max 200 [get_ports right_out*]
+set_output_delay {*}$outside -max 370 [get_ports right_out*]
 set_output_delay {*}$outside -min 0 [get_ports right_out*]
 
 # stall comes from one writer register along the writer's west edge, about
-# 190 um to the farthest tile (90 + 190 + 30 ps).
-set_input_delay {*}$outside -max 310 [get_ports stall]
+# 190 um to the farthest tile, and took up to 534 ps outside.
+set_input_delay {*}$outside -max 550 [get_ports stall]
 set_input_delay {*}$outside -min 0 [get_ports stall]
 
-# Words go straight into the writer's input registers across a channel of
-# at most 10 um (10 + 50 + 30 ps).
+# Words go into the writer's input registers across a channel of at most
+# 10 um. The writer's input paths, with their hold buffers, took up to
+# 476 ps outside the tile.
 set word_outputs [get_ports {word_valid word_data* word_column* word_group* word_strip word_last}]
-set_output_delay {*}$outside -max 90 $word_outputs
+set_output_delay {*}$outside -max 490 $word_outputs
 set_output_delay {*}$outside -min 0 $word_outputs
 
 # The scan segment before this one ends on a lockup latch that opens at the

@@ -334,10 +334,10 @@ west region         six line SRAMs in two mirrored columns of three (MY on
                     the middle row, and a 14 um strip of launch registers
                     on its east side
 tile column         ``u_tile0`` (north) to ``u_tile3`` (south), all R0, at
-121.88 um           a pitch of a quarter of the writer's height, with 5.2 um
+120.42 um           a pitch of a quarter of the writer's height, with 5.2 um
                     channels that carry the right chain's return wires
 writer              ``u_writer`` at full core height, 3 um east of the
-231.07 um           tiles, its 16 cost SRAMs in eight mirrored pairs (MY
+233.23 um           tiles, its 16 cost SRAMs in eight mirrored pairs (MY
                     west, R0 east, pins facing the pair's channel), banks 0
                     to 3 in the north row and 4 to 7 in the south row, with
                     the crossbar and reader in the channel between the rows
@@ -398,36 +398,46 @@ mode runs at 889 ps with ``scan_en`` held at 0, shift mode at 10 ns with
 ``scan_en`` held at 1.
 
 Port delays count from the mean clock arrival at the level's registers. A
-partition port's budget is the time spent outside the partition. It is
-derived from the floorplan as 90 ps for a register and its port buffer, 50 ps
-for a port buffer and setup, buffered wire at about 1 ps/um, and 30 ps for
-the clock paths that the two levels do not share.
+partition port's budget is the time spent outside the partition. The first
+estimate came from the floorplan: 90 ps for a register and its port buffer,
+50 ps for a port buffer and setup, buffered wire at about 1 ps/um, and 30 ps
+for the clock paths that the two levels do not share. After the top's clock
+tree, each budget was raised to the time outside that the flat timing of the
+routed design measured, over every instance, plus 10 ps and rounded up to
+10 ps, where that was larger (flat timing of commit ``689c4c5``). The
+partitions were then laid out again with these budgets.
 
-=================== ==================== ========== ==================================
-Level               Ports                Delay (ps) Derivation
-=================== ==================== ========== ==================================
-``cvb``             ``feat_*``           360        the extractor abuts the block
-``cvb``             ``cost_*``           420        the aggregation engine lies across
-                                                    a channel
-``cvb_tile``        ``left_*`` in        160        launch register, 40 um, clock
-``cvb_tile``        ``config_*``,        320        top register, 200 um, clock
-                    ``rst_n``,
+=================== ==================== ========== ========== ==========================
+Level               Ports                Floorplan  Budget     Measured outside, flat
+                                         (ps)       (ps)       (ps)
+=================== ==================== ========== ========== ==========================
+``cvb``             ``feat_*``           360        360        the extractor abuts the
+                                                               block
+``cvb``             ``cost_*``           420        420        an aggregation engine
+                                                               across a channel
+``cvb_tile``        ``left_slice``,      160        160        at most 160
+                    ``left_column``,
+                    ``left_group``,
+                    ``left_strip`` in
+``cvb_tile``        ``left_step``,       160        250        231
+                    ``left_valid``,
+                    ``left_last`` in
+``cvb_tile``        ``config_*``,        320        360        341
                     ``scan_en`` in
-``cvb_tile``        ``right_in`` in      240        previous tile's register, 120 um
-                                                    along the channel, clock
-``cvb_tile``        ``right_out`` out    200        the same hop seen from the source
-``cvb_tile``        ``stall`` in         310        writer register, 190 um, clock
-``cvb_tile``        ``word_*`` out       90         10 um channel, writer's input
-                                                    register, clock
-``cvb_writer``      ``word*_*`` in       130        tile register, 10 um, clock
-``cvb_writer``      ``config_*``,        320        top register, 200 um, clock
-                    ``rst_n``,
+``cvb_tile``        ``rst_n`` in         320        440        424
+``cvb_tile``        ``right_in`` in      240        370        354
+``cvb_tile``        ``right_out`` out    200        370        355
+``cvb_tile``        ``stall`` in         310        550        534
+``cvb_tile``        ``word_*`` out       90         490        476, the writer's input
+                                                               paths with hold buffers
+``cvb_writer``      ``word*_*`` in       130        350        334
+``cvb_writer``      ``config_*``,        320        320        at most 320
                     ``scan_en`` in
-``cvb_writer``      ``stall`` out        330        250 um to the top's edge register,
-                                                    clock
-``cvb_writer``      ``cost_*``           490        the top's 420 ps, its port
-                                                    buffer, 10 um, clock
-=================== ==================== ========== ==================================
+``cvb_writer``      ``rst_n`` in         320        480        468
+``cvb_writer``      ``stall`` out        330        480        464
+``cvb_writer``      ``cost_*`` out       490        590        572
+``cvb_writer``      ``cost_ready`` in    490        490        at most 490
+=================== ==================== ========== ========== ==========================
 
 A partition's ``scan_in`` counts from half the period, because the previous
 segment ends on a lockup latch that opens at the falling edge. In function
@@ -438,7 +448,8 @@ the paths into the scan inputs, and keep their hold check. Shift mode times
 those paths in full. The scan chain check shows on the routed netlists that
 each net from a scan input, a lockup latch or a segment's ``scan_out``
 reaches only the chain's next element, and that every ``SE`` pin is driven
-from ``scan_en`` through buffers alone. These budgets
-come from the floorplan. They are derived again from the top's timing after
-its clock tree, and held within 25 ps of the flat extracted slack at every
-partition port.
+from ``scan_en`` through buffers and pairs of inverters alone.
+
+The project's budget correlation check holds every partition port's
+budgeted slack within 25 ps of its flat extracted slack, on the optimistic
+side.

@@ -18,28 +18,36 @@ gds = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.gds"
 
 # port budgets, as derived in the constraints
 [[timing.port]]
+name = ["left_step", "left_valid", "left_last"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
 name = ["left_*"]
 input_ns = [0.0, 0.16]
 
 [[timing.port]]
-name = ["config_*", "rst_n", "scan_en"]
-input_ns = [0.0, 0.32]
+name = ["rst_n"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["config_*", "scan_en"]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = ["right_in*"]
-input_ns = [0.0, 0.24]
+input_ns = [0.0, 0.37]
 
 [[timing.port]]
 name = ["right_out*"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.37]
 
 [[timing.port]]
 name = ["stall"]
-input_ns = [0.0, 0.31]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["word_*"]
-output_ns = [0.0, 0.09]
+output_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -18,15 +18,19 @@ model = ["models/fakeram_256x128.sv"]
 # port budgets, as derived in the constraints
 [[timing.port]]
 name = ["word*"]
-input_ns = [0.0, 0.13]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
-name = ["config_*", "rst_n", "scan_en"]
+name = ["rst_n"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["config_*", "scan_en"]
 input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = ["stall"]
-output_ns = [0.0, 0.33]
+output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = ["cost_ready"]
@@ -34,7 +38,7 @@ input_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = ["cost_*"]
-output_ns = [0.0, 0.49]
+output_ns = [0.0, 0.59]
 
 [[timing.port]]
 name = ["scan_in*"]
