@@ -299,26 +299,38 @@ Outlines
 
 Each outline is derived in the flow from the synthesized netlist: the cell
 area after the scan swap (``DFFHQNx1`` becomes ``SDFHx1``, 0.0729 um2 more,
-and 16 lockup latches are added), 5% more for the clock tree and repair, the
-tap cells, and the macros, over the target utilization. The figures below
-come from the placement runs recorded in runs/ at the RTL of ``3973f3d``
-(tile) and ``d6d2762`` (writer).
+and 16 lockup latches are added), an allowance for the clock tree and
+repair, the tap cells, and the macros, over the target utilization. The
+allowance is the growth of the cells from the scan netlist to the routed
+layout that the first full pass measured: 9% in the tile and 42% in the
+writer, most of the writer's being hold buffers at the SRAM inputs. Core and die keep a margin of 0.54 um on every side.
 
-=============== ============= ========== ===================== =====================
-Level           Cells after   Target     Core (um)             Die (um)
-                scan (um2)
-=============== ============= ========== ===================== =====================
-``cvb_tile``    3,068.7       58%, 2.6:1 120.80 x 45.90        121.88 x 47.25
-``cvb_writer``  2,241.1 and   52%, full  229.99 x 208.71       231.07 x 209.79
-                22,471.7 of   height
-                SRAMs
-``cvb``         blocks and    \          468.56 x 210.06       469.64 x 211.14
-                line SRAMs
-=============== ============= ========== ===================== =====================
+RTL freeze
+~~~~~~~~~~
 
-The tile is larger than the plan's 104 x 40 um, because scan flip-flops are a
-sixth of its cells, and so the die is 2.22:1 rather than 2:1. The outlines
-are fixed at RTL freeze.
+The RTL is frozen at commit ``08847b3``. A later RTL change needs a reason
+from a report, a review finding or a failing test. The outlines below are
+fixed with it, from the netlists that the constraints of ``165d5fe``
+synthesize.
+
+=============== ============= =========== ========== ===================== =====================
+Level           Cells,        Cell area   Target     Core (um)             Die (um)
+                synthesized   (um2)
+=============== ============= =========== ========== ===================== =====================
+``cvb_tile``    19,749        2,743.7     58%        118.80 x 45.36        119.88 x 46.44
+``cvb_writer``  13,226        24,163.8,   52%, full  240.57 x 208.71       241.65 x 209.79
+                              SRAMs       height
+                              included
+``cvb``         4,930         9,862.5,    \          477.14 x 210.06       478.22 x 211.14
+                              line SRAMs
+                              included
+=============== ============= =========== ========== ===================== =====================
+
+The four tiles, the writer and the top synthesize to 97,152 cells, and the
+routed levels hold 131,000 placed cells with scan, clock trees and repair
+(runs/ gives the figures of each level). The tile is larger than the plan's
+104 x 40 um, because scan flip-flops are a sixth of its cells, and so the
+die is 2.26:1 rather than 2:1.
 
 Floorplan
 ~~~~~~~~~
@@ -334,10 +346,10 @@ west region         six line SRAMs in two mirrored columns of three (MY on
                     the middle row, and a 14 um strip of launch registers
                     on its east side
 tile column         ``u_tile0`` (north) to ``u_tile3`` (south), all R0, at
-120.42 um           a pitch of a quarter of the writer's height, with 5.2 um
+119.88 um           a pitch of a quarter of the writer's height, with 5.2 um
                     channels that carry the right chain's return wires
 writer              ``u_writer`` at full core height, 3 um east of the
-233.23 um           tiles, its 16 cost SRAMs in eight mirrored pairs (MY
+241.65 um           tiles, its 16 cost SRAMs in eight mirrored pairs (MY
                     west, R0 east, pins facing the pair's channel), banks 0
                     to 3 in the north row and 4 to 7 in the south row, with
                     the crossbar and reader in the channel between the rows

@@ -119,10 +119,11 @@ views-$(1):
 	done
 
 # the whole sign-off of the routed partition, one whole run on the machine at a
-# time, beside which runs of some groups may go
+# time, beside which runs of some groups may go, with SIGNOFF_FLAGS=--record
+# after a change that moves its figures
 signoff-$(1):
 	! pgrep -af "[s]ignoff run" | grep -qv -e "--only" -e "--early" || { echo "another whole sign-off is running"; exit 1; }
-	signoff run signoff/$(1).toml --out build/signoff/$(1)
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_later_rule,$(level))))
 

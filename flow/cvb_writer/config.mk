@@ -8,6 +8,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # floorplan, full height of the top's die
 export PARTITION_UTILIZATION = 52
+
+# The writer's cells grew by 42% from the scan netlist (2,462 um2) to the
+# routed layout (3,494 um2), most of it hold buffers at the SRAM inputs and
+# repair of the gather, which left it at 54% against the target of 52%.
+export REPAIR_ALLOWANCE = 42
 export PARTITION_DIE_HEIGHT = 210
 
 # The large clock buffers draw the most current, and at the common strap
