@@ -35,10 +35,12 @@ set_input_delay {*}$outside -max 250 $left_control
 set_input_delay {*}$outside -min 0 $left_control
 
 # Configuration and scan enable come from top registers on nets that span
-# the tile column, about 200 um (90 + 200 + 30 ps), and took up to 341 ps.
+# the tile column, about 200 um (90 + 200 + 30 ps), and took up to 341 ps,
+# and up to 395 ps to the southern tile once the partitions had been laid
+# out with the budgets of 165d5fe (make check-budgets at commit 28256f6).
 # The reset copy for the partitions took up to 424 ps.
 set config_inputs [get_ports {config_valid config_set config_scale* config_shift* scan_en}]
-set_input_delay {*}$outside -max 360 $config_inputs
+set_input_delay {*}$outside -max 410 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 set_input_delay {*}$outside -max 440 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]

@@ -301,27 +301,30 @@ Each outline is derived in the flow from the synthesized netlist: the cell
 area after the scan swap (``DFFHQNx1`` becomes ``SDFHx1``, 0.0729 um2 more,
 and 16 lockup latches are added), an allowance for the clock tree and
 repair, the tap cells, and the macros, over the target utilization. The
-allowance is the growth of the cells from the scan netlist to the routed
-layout that the first full pass measured: 9% in the tile and 42% in the
-writer, most of the writer's being hold buffers at the SRAM inputs. Core and die keep a margin of 0.54 um on every side.
+allowance comes from the growth of the cells from the scan netlist to the
+routed layout that the first full pass measured. In the writer it is the
+whole growth, 42%, most of it hold buffers at the SRAM inputs. In the tile,
+whose cells grew by 8.7%, it is 6%, so that the placed and the routed tile
+both lie within two points of the target. Core and die keep a margin of
+0.54 um on every side.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``08847b3``. A later RTL change needs a reason
 from a report, a review finding or a failing test. The outlines below are
-fixed with it, from the netlists that the constraints of ``165d5fe``
-synthesize.
+fixed with it, from the netlists that the constraints of the last
+layouts synthesize.
 
 =============== ============= =========== ========== ===================== =====================
 Level           Cells,        Cell area   Target     Core (um)             Die (um)
                 synthesized   (um2)
 =============== ============= =========== ========== ===================== =====================
-``cvb_tile``    19,749        2,743.7     58%        118.80 x 45.36        119.88 x 46.44
+``cvb_tile``    19,749        2,743.7     58%        119.23 x 45.63        120.31 x 46.71
 ``cvb_writer``  13,226        24,163.8,   52%, full  240.57 x 208.71       241.65 x 209.79
                               SRAMs       height
                               included
-``cvb``         4,930         9,862.5,    \          477.14 x 210.06       478.22 x 211.14
+``cvb``         4,930         9,862.5,    \          477.58 x 210.06       478.66 x 211.14
                               line SRAMs
                               included
 =============== ============= =========== ========== ===================== =====================
@@ -330,7 +333,7 @@ The four tiles, the writer and the top synthesize to 97,152 cells, and the
 routed levels hold 131,000 placed cells with scan, clock trees and repair
 (runs/ gives the figures of each level). The tile is larger than the plan's
 104 x 40 um, because scan flip-flops are a sixth of its cells, and so the
-die is 2.26:1 rather than 2:1.
+die is 2.27:1 rather than 2:1.
 
 Floorplan
 ~~~~~~~~~
@@ -346,7 +349,7 @@ west region         six line SRAMs in two mirrored columns of three (MY on
                     the middle row, and a 14 um strip of launch registers
                     on its east side
 tile column         ``u_tile0`` (north) to ``u_tile3`` (south), all R0, at
-119.88 um           a pitch of a quarter of the writer's height, with 5.2 um
+120.31 um           a pitch of a quarter of the writer's height, with 5.2 um
                     channels that carry the right chain's return wires
 writer              ``u_writer`` at full core height, 3 um east of the
 241.65 um           tiles, its 16 cost SRAMs in eight mirrored pairs (MY
@@ -434,7 +437,7 @@ Level               Ports                Floorplan  Budget     Measured outside,
 ``cvb_tile``        ``left_step``,       160        250        231
                     ``left_valid``,
                     ``left_last`` in
-``cvb_tile``        ``config_*``,        320        360        341
+``cvb_tile``        ``config_*``,        320        410        395
                     ``scan_en`` in
 ``cvb_tile``        ``rst_n`` in         320        440        424
 ``cvb_tile``        ``right_in`` in      240        370        354

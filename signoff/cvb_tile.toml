@@ -31,7 +31,7 @@ input_ns = [0.0, 0.44]
 
 [[timing.port]]
 name = ["config_*", "scan_en"]
-input_ns = [0.0, 0.36]
+input_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = ["right_in*"]

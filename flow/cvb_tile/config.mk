@@ -7,6 +7,9 @@ export DESIGN_NAME = cvb_tile
 export PARTITION_UTILIZATION = 58
 
 # The tile's cells grew by 8.7% from the scan netlist (2,958 um2) to the
-# routed layout (3,214 um2), which left it at 60% against the target of 58%.
-export REPAIR_ALLOWANCE = 9
+# routed layout (3,214 um2). The utilization target of 58% holds within two
+# points for the placed and for the routed tile, so the allowance takes a
+# part of that growth: at 5% the routed tile stood at 60.0%, and at 9% the
+# placed tile at 55.2%.
+export REPAIR_ALLOWANCE = 6
 export PARTITION_ASPECT_RATIO = 2.6

@@ -171,7 +171,11 @@ estimate_parasitics -placement
 # Each lockup latch stands at its scan_out pin but shares the last flop's
 # clock, which may come through a clock gate far away and reach it late. In
 # shift mode every gate is open, so the latch moves to the nearest ungated
-# leaf with the same edges.
+# leaf with the same edges. The latches stand together at the scan_out pins,
+# and all 16 on one leaf took its clock slew over the limit, so each leaf
+# takes at most LOCKUP_LEAF_SHARE of them and the rest go to the next
+# nearest leaves.
+set lockups_on [dict create]
 foreach inst [$block getInsts] {
   if { ![string match scan_lockup_* [$inst getName]] } {
     continue
@@ -181,7 +185,19 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [centre_of [$inst getBBox]] x y
-  set leaf_net [[[nearest_leaf $leaves $x $y] findITerm Y] getNet]
+  set near [lsort -integer -index 0 [lmap leaf $leaves {
+    lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
+    list [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }] $leaf
+  }]]
+  foreach entry $near {
+    set leaf [lindex $entry 1]
+    set taken [expr { [dict exists $lockups_on [$leaf getName]] ? [dict get $lockups_on [$leaf getName]] : 0 }]
+    if { $taken < $::env(LOCKUP_LEAF_SHARE) } {
+      break
+    }
+  }
+  dict set lockups_on [$leaf getName] [expr { $taken + 1 }]
+  set leaf_net [[$leaf findITerm Y] getNet]
   $clock_pin disconnect
   $clock_pin connect $leaf_net
   puts "clock tree: [$inst getName] moved to [$leaf_net getName]"
