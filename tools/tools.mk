@@ -51,20 +51,24 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call equiv_rule,$(level))))
 
 # Equivalence of a partition's placed netlist, with its scan flip-flops and
-# stitched chains, against its RTL. Tap cells are taken out, and so is
-# scan_out on both sides.
+# stitched chains, against its RTL, in two steps: the RTL against the
+# synthesized netlist (the rule above), then the synthesized netlist against
+# the placed one, register by register with scan_en at 0. Tap cells are
+# taken out, and so is scan_out on both sides. The second step leaves the
+# control rule off, because placement rebuffers the enables of the
+# latch-based clock gates, which the rule reads as pulses that the
+# synthesized netlist cannot make; a direct comparison of the placed writer
+# with its RTL gave no answer within 24 minutes.
 define equiv_placed_rule
-$(EQUIV_DIR)/$(1)-placed/report.json: $(call flow_results,$(1))/3_place.v $(STAMP_DIR)/equiv-$(1).sha
+$(EQUIV_DIR)/$(1)-placed/report.json: $(call flow_results,$(1))/3_place.v $(EQUIV_DIR)/$(1)/report.json \
+		$(STAMP_DIR)/equiv-$(1).sha
 	rm -rf $(EQUIV_DIR)/$(1)-placed
 	mkdir -p $(EQUIV_DIR)/$(1)-placed/in
-	gatesyn ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(TOOL_THREADS) \
-		--remove-port scan_out --findings $(EQUIV_DIR)/$(1)-placed/in/ref.findings \
-		-o $(EQUIV_DIR)/$(1)-placed/in/ref.v $(call rtl_files,$(1)) > $(EQUIV_DIR)/$(1)-placed/ref.log 2>&1
+	cp $(EQUIV_DIR)/$(1)/in/net.v $(EQUIV_DIR)/$(1)-placed/in/golden.v
 	sed -e '/^ *TAPCELL_/d' -e '/^ *scan_out,$$$$/d' -e 's/^ *output \(.*\) scan_out;/ wire \1 scan_out;/' \
 		$(call flow_results,$(1))/3_place.v > $(EQUIV_DIR)/$(1)-placed/in/net.v
-	cp -r $(SYNTH_DIR)/$(1)/stages $(EQUIV_DIR)/$(1)-placed/in/stages
 	sed -e 's/@TOP@/$(1)/g' -e 's/@THREADS@/$(TOOL_THREADS)/' -e 's|@LIBS@|$(EQUIV_LIBS)|' \
-		tools/equiv.yaml > $(EQUIV_DIR)/$(1)-placed/job.yaml
+		tools/equiv_paired.yaml > $(EQUIV_DIR)/$(1)-placed/job.yaml
 	cd "$$$$(realpath $(EQUIV_DIR)/$(1)-placed)" && eqcheck --config job.yaml
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call equiv_placed_rule,$(level))))
