@@ -30,7 +30,7 @@ endef
 synth_inputs = tools/synth.tcl tools/tools.mk constraints/$(1)_func.sdc constraints/$(1)_ports.sdc \
 	designs/$(1).json $(call rtl_files,$(1))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,synth-$(level),$(call synth_inputs,$(level)))))
-$(foreach level,$(PARTITIONS),$(eval $(call content_stamp,equiv-$(level),tools/equiv.yaml)))
+$(foreach level,$(PARTITIONS),$(eval $(call content_stamp,equiv-$(level),tools/equiv.yaml tools/equiv_paired.yaml)))
 
 -include flow/flow.mk
 -include flow/cvb/cvb.mk
