@@ -16,8 +16,26 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(M7_STRAP_PITCH) \
   -offset [expr { $::env(M7_STRAP_PITCH) / 4.0 }]
 add_pdn_stripe -grid top -layer M8 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) \
   -offset [expr { $::env(MESH_PITCH) / 4.0 }]
+
+# The bumps stand on a checkerboard of half their pitch, centred on the die,
+# the two rails in alternate columns. Nine mesh pitches make one bump pitch,
+# and the M9 straps of each rail are centred on that rail's bump columns, so
+# that every pad covers three straps of its rail whatever the die's width.
+# The offset places the grid's first net, VSS, half a pitch before the VDD
+# bump columns.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die_width [expr { double([[$block getDieArea] dx]) / $units }]
+set core_x [expr { double([[$block getCoreArea] xMin]) / $units }]
+set bump_step [expr { $::env(BUMP_PITCH) / 2.0 }]
+set bump_columns [expr { int(floor(($die_width - $::env(BUMP_SIZE)) / $bump_step)) + 1 }]
+set bump_x0 [expr { ($die_width - ($bump_columns - 1) * $bump_step) / 2.0 }]
+set mesh_offset [expr { fmod($bump_x0 - $core_x - $::env(MESH_PITCH) / 2.0, $::env(MESH_PITCH)) }]
+if { $mesh_offset < 0 } {
+  set mesh_offset [expr { $mesh_offset + $::env(MESH_PITCH) }]
+}
 add_pdn_stripe -grid top -layer M9 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) \
-  -offset [expr { $::env(MESH_PITCH) / 4.0 }]
+  -spacing [expr { $::env(MESH_PITCH) / 2.0 - $::env(MESH_WIDTH) }] -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
