@@ -37,8 +37,7 @@ export ROW_MIN_WIDTH = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export M7_STRAP_PITCH = 5.4
 export MESH_WIDTH = 1.6
-# nine mesh pitches to one bump pitch of 50 um
-export MESH_PITCH = 5.556
+export MESH_PITCH = 5.4
 export V6_CUT_PITCH = 0.078
 export V8_CUT_PITCH = 0.114
 export SRAM_STRAP_PITCH = 2.4

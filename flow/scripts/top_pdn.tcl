@@ -12,30 +12,34 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRA
   -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_PITCH) \
   -offset 0.5
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(M7_STRAP_PITCH) \
-  -offset [expr { $::env(M7_STRAP_PITCH) / 4.0 }]
-add_pdn_stripe -grid top -layer M8 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) \
-  -offset [expr { $::env(MESH_PITCH) / 4.0 }]
 
-# The bumps stand on a checkerboard of half their pitch, centred on the die,
-# the two rails in alternate columns. Nine mesh pitches make one bump pitch,
-# and the M9 straps of each rail are centred on that rail's bump columns, so
-# that every pad covers three straps of its rail whatever the die's width.
-# The offset places the grid's first net, VSS, half a pitch before the VDD
-# bump columns.
+# Sign-off draws a partition's current from the middle of each of its M6
+# supply pins, so the writer's 107 mW enters along one column at its centre
+# and runs along the 0.288 um pins to the nearest M7 strap. A VDD strap of
+# M7 stands on that column, and the grid's first net, VSS, half a pitch
+# before it.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set die_width [expr { double([[$block getDieArea] dx]) / $units }]
 set core_x [expr { double([[$block getCoreArea] xMin]) / $units }]
-set bump_step [expr { $::env(BUMP_PITCH) / 2.0 }]
-set bump_columns [expr { int(floor(($die_width - $::env(BUMP_SIZE)) / $bump_step)) + 1 }]
-set bump_x0 [expr { ($die_width - ($bump_columns - 1) * $bump_step) / 2.0 }]
-set mesh_offset [expr { fmod($bump_x0 - $core_x - $::env(MESH_PITCH) / 2.0, $::env(MESH_PITCH)) }]
-if { $mesh_offset < 0 } {
-  set mesh_offset [expr { $mesh_offset + $::env(MESH_PITCH) }]
+set writer_x {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "cvb_writer" } {
+    set box [$inst getBBox]
+    set writer_x [expr { double([$box xMin] + [$box xMax]) / 2.0 / $units }]
+  }
 }
+if { $writer_x eq "" } {
+  utl::error FLW 981 "no cvb_writer instance to align the M7 straps to"
+}
+set m7_offset [expr { fmod($writer_x - $::env(M7_STRAP_PITCH) / 2.0 - $core_x, $::env(M7_STRAP_PITCH)) }]
+if { $m7_offset < 0 } {
+  set m7_offset [expr { $m7_offset + $::env(M7_STRAP_PITCH) }]
+}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(M7_STRAP_PITCH) -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) \
+  -offset [expr { $::env(MESH_PITCH) / 4.0 }]
 add_pdn_stripe -grid top -layer M9 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) \
-  -spacing [expr { $::env(MESH_PITCH) / 2.0 - $::env(MESH_WIDTH) }] -offset $mesh_offset
+  -offset [expr { $::env(MESH_PITCH) / 4.0 }]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
