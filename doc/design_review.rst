@@ -33,7 +33,7 @@ Findings
        never held. Tiles and writer take the set in the strip's first step,
        and the writer keeps a record per cost half.
      - bench run ``config``
-     - passes, ``664e3ba``
+     - passes, ``08847b3``
    * - R2
      - A one-cycle reset during a long stall misses clock-gated registers, and
        held words land in the first strip after the reset.
@@ -41,7 +41,7 @@ Findings
      - Every clock-gate enable includes the level's reset copy, and ``stall``
        is low while the writer is in reset.
      - bench run ``stall_reset``
-     - passes, ``664e3ba``
+     - passes, ``08847b3``
    * - R3
      - At ``UNITS = 20`` a strip of 80 disparities does not fit a 32 KB half,
        five words a step need ten banks under the plan's bank map, and at
@@ -54,7 +54,7 @@ Findings
        20.
      - elaboration and a short run at 12 and 20 (project script
        ``scripts/units_check.sh``), sign-off bench at 16
-     - passes at 12 and 20, ``664e3ba``
+     - passes at 12 and 20, ``08847b3``
    * - R4
      - At a large offset a right segment overwrites the ring slot that the
        running strip still reads, and a row change does the same.
@@ -63,7 +63,7 @@ Findings
        written only into a slot that no live strip needs, and ``feat_ready``
        holds it otherwise. The offset is limited to ``257 - D``.
      - bench run ``offset``
-     - passes, ``664e3ba``
+     - passes, ``08847b3``
    * - R5
      - A narrow strip reads and writes one single-port line SRAM in the same
        cycle.
@@ -71,7 +71,7 @@ Findings
      - Reads only in the first cycle of a step that is not held, writes only
        in a cycle without a read of that SRAM. An RTL assertion checks it.
      - bench run ``narrow`` with the RTL assertion
-     - passes, ``664e3ba``
+     - passes, ``08847b3``
    * - R6
      - ``feat_ready`` and ``cost_valid`` from registers reset by the level's
        copy still accept or offer a beat in the first cycle of reset.
@@ -80,7 +80,7 @@ Findings
        the writer's. The outcome of a beat in each cycle around a reset is
        stated in the interface manual.
      - bench run ``reset``
-     - passes, ``664e3ba``
+     - passes, ``08847b3``
    * - R7
      - The top's 1.5% share of IR drop cannot close over the line SRAMs, and
        the top grid never reached their M4 supply pins.
@@ -88,14 +88,14 @@ Findings
      - 2.0% to the top and 0.5% to each partition. Bumps 50 um apart per rail
        as the top's sources, and an M5 to M7 grid over the line SRAMs.
      - sign-off ``ir`` at every level
-     - not yet run
+     - passes at every level: top 1.77% VDD, 1.84% VSS, tile 0.288%, writer 0.321%, ``0b2e555``
    * - R8
      - The clock pin and half the scan outputs sat on the south edge under
        the writer, where the top has no rows.
      - medium
      - Every south port lies under the west region and the tile column.
      - project floorplan check (pin sides)
-     - not yet run
+     - passes: every top pin on its edge (``make check-figures``), every partition pin on its side (``make check-floorplan``), ``0b2e555``
    * - R9
      - Port budgets from the floorplan miss the OCV on the clock path that the
        two levels do not share, about 30 ps against a window of 25 ps.
@@ -103,7 +103,7 @@ Findings
      - Budgets come from the top's timing after its clock tree, with one trunk
        to the tile column.
      - project budget correlation on the flat routed design
-     - not yet run
+     - missed: 2 of 2,088 port checks over 25 ps (``u_tile0/left_step`` by 103 ps, ``u_tile2/right_in[18]`` by 52 ps), against 1,458 before the budgets were derived, ``0b2e555``
    * - R10
      - Port registers behind step clock gates spread the clock arrival beyond
        the 44 ps window of the port registers.
@@ -112,7 +112,7 @@ Findings
        gate. The writer's output is registered at the east edge and
        ``cost_ready`` reaches only register enables.
      - sign-off ``clocks`` at every level
-     - not yet run
+     - passes at every level: port register skew tile 14.8 ps, writer 9.9 ps, top 38.5 ps, ``0b2e555``
    * - R11
      - Disparity-major at single-disparity granularity needs 32 word reads a
        beat or a transpose store larger than the cost memory.
@@ -120,7 +120,7 @@ Findings
      - Disparity-major at word granularity, with the byte order given exactly
        in the interface manual.
      - every bench run checks the order
-     - passes, ``664e3ba``
+     - passes, ``08847b3``
    * - R12
      - The plan's outlines assume 0.10 um2 a cell, which leaves too little
        once scan flip-flops are counted.
@@ -139,7 +139,7 @@ Findings
        write rule protects every live strip, the loaded one as well as the
        running one.
      - bench run ``narrow``
-     - passes, ``664e3ba``
+     - passes, ``08847b3``
    * - D2
      - With slow ``cost_ready`` four strips are live. The writer switched to
        strip ``k + 2``'s width while the reader was still sending strip ``k``
@@ -149,7 +149,7 @@ Findings
        records, and copies a set into a record only when that half's new
        strip has been written completely, which needs the old one read out.
      - bench run ``slow_reader``
-     - passes, ``664e3ba``
+     - passes, ``08847b3``
    * - S1
      - A configuration packet held while both sets are in use (the plan's R1
        fix) makes configuration wait on the correlation for no gain, and the
@@ -158,7 +158,7 @@ Findings
      - The pending configuration is copied at the left header, and
        configuration packets are never held.
      - bench run ``config``
-     - passes, ``664e3ba``
+     - passes, ``08847b3``
    * - S2
      - The latency from left line read to bank write is internal, and the
        sign-off bench may not look inside the design.
@@ -167,4 +167,4 @@ Findings
        bench derives the latency from the first beat of a strip that starts
        with the block idle.
      - bench run ``workload`` (``FIGURE latency_cycles``)
-     - 14 cycles, ``664e3ba``
+     - 14 cycles, ``08847b3``

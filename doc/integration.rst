@@ -49,12 +49,18 @@ mode holds ``scan_en`` at 1 and runs at 100 MHz. Each chain passes the top's
 own flip-flops, then ``u_tile0`` to ``u_tile3``, then ``u_writer``, with a
 lockup latch where each segment leaves a partition. The flip-flops are
 ``SDFHx1``, whose only output is inverted, so every chain inverts at each
-flip-flop. Clock gates take ``scan_en`` as their test enable.
+flip-flop. Clock gates take ``scan_en`` as their test enable. In function
+mode the block's constraints take the setup check off the paths into the
+scan inputs, because no function-mode cycle captures them, and keep their
+hold check, so the NPU's function-mode timing of ``scan_in`` should do the
+same.
 
 Hand-off views
 --------------
 
-``make`` builds each view from the checkout and the installed tools. The
+``make handoff`` gathers the views of every level into
+``build/handoff/<level>/`` with a checksum list, from the results that
+``make signoff`` builds from the checkout and the installed tools. The
 views are built files and are not kept in the repository.
 
 ========================= =========================================================
@@ -62,12 +68,15 @@ View                      Built at
 ========================= =========================================================
 GDS                       ``build/flow/<level>/results/asap7/<level>/base/6_final.gds``
 LEF abstract              ``build/flow/abstract/<level>/<level>.lef``
-Liberty, slow, typical,   ``build/flow/abstract/<level>/<level>_<corner>.lib``
-fast
+Liberty, slow, typical,   ``build/flow/abstract/<level>/<level>_<corner>.lib``, each
+fast                      written in a session of its own
 netlist                   ``build/flow/<level>/results/asap7/<level>/base/6_final.v``
-SPEF                      ``build/signoff/<level>/parasitics/<corner>.spef``
+SPEF                      ``build/flow/<level>/results/asap7/<level>/base/6_final.spef``
+                          (the flow's extraction); sign-off's own is
+                          ``build/signoff/<level>/parasitics/<corner>.spef``
 SDC                       ``constraints/<level>_func.sdc``,
-                          ``constraints/<level>_shift.sdc``
+                          ``constraints/<level>_shift.sdc`` and the
+                          ``constraints/<level>_ports.sdc`` that both read
 ========================= =========================================================
 
 The SRAM views are typical only, so every timing figure that passes through

@@ -330,7 +330,7 @@ Level           Cells,        Cell area   Target     Core (um)             Die (
 =============== ============= =========== ========== ===================== =====================
 
 The four tiles, the writer and the top synthesize to 97,152 cells, and the
-routed levels hold 131,000 placed cells with scan, clock trees and repair
+routed levels hold 126,550 placed cells with scan, clock trees and repair
 (runs/ gives the figures of each level). The tile is larger than the plan's
 104 x 40 um, because scan flip-flops are a sixth of its cells, and so the
 die is 2.27:1 rather than 2:1.
@@ -420,7 +420,9 @@ for the clock paths that the two levels do not share. After the top's clock
 tree, each budget was raised to the time outside that the flat timing of the
 routed design measured, over every instance, plus 10 ps and rounded up to
 10 ps, where that was larger (flat timing of commit ``689c4c5``). The
-partitions were then laid out again with these budgets.
+partitions were then laid out again with these budgets, and the flat timing
+of those layouts (commit ``28256f6``) raised the tile's configuration budget
+once more.
 
 =================== ==================== ========== ========== ==========================
 Level               Ports                Floorplan  Budget     Measured outside, flat

@@ -2,15 +2,12 @@ Project checks
 ==============
 
 The checks below stand beside sign-off and measure what it does not. Each
-has a target in ``scripts/checks.mk`` (``make -f scripts/checks.mk checks``
-runs them all, ``check-cases`` runs the bad inputs) and exits non-zero on a
-miss and on any input that it cannot read. They were run at commit
-``2eede79`` on the routed databases in ``build/flow``: the top routed at
-``d2e53d2`` and the partitions routed at ``f1476d6``. The tile's netlist and
-parasitics came from its finished sign-off run, the writer's and the top's
-from the flow's own extraction, because neither had a finished sign-off run.
-A first run, on the placed top with estimated parasitics and ideal clocks,
-gave the same latency of 14 cycles, and every chain shifted there too.
+has a target in ``scripts/checks.mk`` (``make checks`` runs them all,
+``make check-cases`` runs the bad inputs) and exits non-zero on a miss and
+on any input that it cannot read. They last ran on the layouts of
+``0b2e555``, with every level's netlist and parasitics from its finished
+whole sign-off run: the tile's run 8, the writer's run 16 and the top's
+run 6.
 
 Method
 ------
@@ -53,52 +50,39 @@ Results
 ===================================== ================================ =========== =======
 Figure                                Measured                         Target      Verdict
 ===================================== ================================ =========== =======
-flat setup, func, slow                -49.5 ps, 11 endpoints           0 ps        missed
-flat hold, func, slow and fast        +25.7 and +9.7 ps                0 ps        met
-flat setup, shift, slow and fast      +4,506.0 and +4,694.3 ps         0 ps        met
-flat hold, shift, slow and fast       +25.7 and +9.7 ps                0 ps        met
-ports with a budget over 25 ps        1,417 bit checks, all setup      none        missed
-optimistic
+flat setup, func, slow and fast       +32.9 and +150.4 ps              0 ps        met
+flat hold, func, slow and fast        +36.3 and +12.1 ps               0 ps        met
+flat setup, shift, slow and fast      +4,301.2 and +4,616.9 ps         0 ps        met
+flat hold, shift, slow and fast       +36.3 and +12.1 ps               0 ps        met
+ports with a budget over 25 ps        2 of 2,088 bit checks, both      none        missed
+optimistic                            setup
 left line read to bank write          14 cycles (reads in cycle 152,   16 cycles   met
                                       writes in cycle 165)
-scan chains shifted                   16 of 16, 1,056 to 1,062 flops   16          met
-                                      each, 16,941 in all
-control outputs unknown after reset   ``cost_first`` and ``cost_last``  none        missed
-                                      in cycles 4 and 5
+scan chains shifted                   16 of 16, 1,090 to 1,096 flops   16          met
+                                      each, 17,492 in all
+scan enable pins on the scan_en tree  8,817 of 8,817                   all         met
+control outputs unknown after reset   none from cycle 4                none        met
 SLVT share                            0% at every level                25%         met
-utilization, tile                     58.8% (sign-off)                 58%         met
-utilization, writer                   54.5% (routed DEF)               52%         missed
-channels between partitions           6.02, 6.02, 5.98 and 3.04 um     10 um       met
+utilization, tile                     59.5% (sign-off), 56.7% placed   58 +/- 2%   met
+utilization, writer                   52.0% (sign-off)                 52 +/- 2%   met
+channels between partitions           5.75, 5.75, 5.71 and 3.00 um     10 um       met
 orientations and top pin sides        as specified                                 met
-IR drop, top plus each partition      not measured                     2.5%        missed
+IR drop, top plus each partition      2.03% and 2.12% with the tile,   2.5%        met
+                                      2.09% and 2.12% with the writer
 ===================================== ================================ =========== =======
 
-The flat setup misses are scan handovers in function mode. The worst is the
-lockup latch of tile 3 into the writer's first flop of chain 6, which opens
-at the falling edge and arrives 311.8 ps later:
+The two optimistic ports are ``u_tile0/left_step`` (budgeted setup slack
+187.5 ps, flat 84.2 ps) and ``u_tile2/right_in[18]`` (226.1 against
+174.4 ps). Before the budgets were derived from flat timing, 1,458 bit
+checks were over, nearly all on the words, the right chain and ``stall``
+(``165d5fe``). The budgets came from the flat timing of the layouts of
+``689c4c5`` and ``28256f6``, and the top's own paths to those pins moved by
+up to 100 ps when the top was laid out again, while its slack stayed
+positive; the item stands in ``signoff/pending`` without a colon.
 
-.. code-block:: none
-
-     1    0.5   15.7   68.3 1077.1 v u_tile3/scan_lockup_6/Q (DLLx1_ASAP7_75t_R)
-                10.8    0.0 1388.9 v u_writer/u_input.data[412]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
-                            1388.9   data arrival time
-                             -49.5   slack (VIOLATED)
-
-The optimistic budgets are on the paths between levels. On the tile side they
-are ``word_data`` (512 bits), ``right_in`` and ``right_out`` (96 each) and
-``scan_in``/``scan_out``. The tile budgets 90 ps outside for its words, but
-the flat paths through ``word_valid`` keep 48.6 ps against a budgeted
-564.4 ps, because the writer spends far more than that behind its pins. On
-the writer side every ``word*_data`` bus and ``scan_in`` are optimistic,
-because the tiles' clock-to-pin time exceeds the writer's 130 ps budget. The
-budgets must be derived again from these flat figures, as the specification
-foresees after the top's clock tree. Hold budgets are all pessimistic.
-
-``cost_first`` and ``cost_last`` stay unknown for two cycles after the
-writer's reset copy has acted, while ``cost_valid`` is already low. They
-come from output registers without a reset, loaded from the reset reader a
-cycle later. Either a reset on those registers or gating them with
-``cost_valid`` would remove it.
+The reset check found ``cost_first`` and ``cost_last`` unknown in the
+first pass; the writer's RTL of ``ae5dc72`` resets them, and none is
+unknown now.
 
 Bad inputs
 ----------
@@ -111,11 +95,17 @@ Check                           Bad input                          Refusal
 flat timing                     ``flat_tile_no_nets.spef`` for the 94,237 nets without parasitics, exit 1
                                 tiles
 budget correlation              ``cvb_tile_loose_budget.sdc``      ``u_tile0/left_step setup budget
-                                (left inputs with no delay)        370.4 ps, flat 254.1 ps``
+                                (left control inputs with no       437.5 ps, flat 84.2 ps``
+                                delay)
 latency                         ``latency_no_right.hex``           ``LATENCY not measured: no left line
                                                                    read within 4000 cycles``
 scan shift                      ``scan_break.sed`` ties one writer the trace stops at the open chain, and
                                 flop's scan input low              the shift fails chain 3 (31 errors)
+scan enable tree                ``scan_enable_break.sed`` ties one ``SE`` pin of the writer "is driven by
+                                SE pin of the writer low           no driver, not from scan_en through
+                                                                   buffers"
+scan input fan-out              ``scan_reach_break.sed`` feeds     "scan net scan_in[0] in cvb_writer also
+                                ``scan_in[0]`` into a gate input   reaches ``_15666_/D``"
 reset                           ``reset_x_full_unreset.patch``     ``cost_valid`` unknown from cycle 15
                                 removes the reset of the writer's
                                 full flags
@@ -126,8 +116,7 @@ design figures                  ``figures_signoff``, a top with    ``IR drop VDD
 Not done or unchecked
 ---------------------
 
-No sign-off run had finished on the writer or the top, so their IR drop was
-not measured and their parasitics are the flow's. The latency was measured
-with one strip and no back-pressure. The shift simulation has no timing, so
-the lockup latches are proven in order, not in time. The reset check covers
-one reset at start-up, not a reset in mid-traffic.
+The latency was measured with one strip and no back-pressure. The shift
+simulation has no timing, so the lockup latches are proven in order, not
+in time. The reset check covers one reset at start-up, not a reset in
+mid-traffic, which the testbench covers on the RTL.

@@ -165,12 +165,54 @@ The ``BUFx12f`` and the choice by arrival cut the lag behind the registers
 from 56 to 40 ps on the same views, and to 15 ps in the final run, and the
 flow's hold buffers fell from 2,844 to 2,580.
 
+Second pass
+-----------
+
+The top was placed and routed again from the flow of ``0b2e555``, with the
+partition views of that commit's routed tile and writer (port budgets from
+flat timing, outlines sized for the routed growth, the writer's gather
+register), the function-mode constraints of ``decd989``, which take the
+setup check off the scan hops, and an M7 grid that stands a VDD strap on
+the writer's centre (``runs/signoff-cvb.rst`` gives why). The other top
+scripts did not change.
+
+================================= ============ ============
+Figure                            First pass   This pass
+================================= ============ ============
+Die                               468.50 x     478.66 x
+                                  211.14 um    211.14 um
+WNS, slow                         -75.3 ps     +43.9 ps
+TNS, slow                         -840.1 ps    0
+Worst hold, fast                  +14.6 ps     +15.1 ps
+Global route overflow             1 track      1 track
+Router violations                 0            0
+Area with macros and partitions   82,099 um2   84,302 um2
+================================= ============ ============
+
+The post-tree hook delayed the pins of ``u_tile0``, ``u_tile1`` and
+``u_writer`` by one buffer each, and left the other two tiles' pins early
+by less than half a buffer:
+
+.. code-block:: none
+
+   clock tree: u_tile0 from 216.4 to 248.7, aim 235.2 (insertion 267.2), 1 delay buffers
+   clock tree: u_tile2 from 220.4 to 220.4, aim 235.2 (insertion 267.2), 0 delay buffers
+   clock tree: u_writer from 119.6 to 150.8, aim 148.7 (insertion 353.7), 1 delay buffers
+
+Before the writer's word inputs lost their enable, a run of the top with
+the first views of this pass missed by 17.5 ps on ``u_tile1/word_valid`` to
+``u_writer/word1_valid``: the writer's view asked for 303 ps of setup at
+that pin, the time to load 128 enables, while the tile was clocked 162 ps
+after the writer's pin. Without the enable the same interface met by
+171.5 ps, and the worst path moved inside the top.
+
 Not done or unchecked
 ---------------------
 
-The scan hops above stay open. They need the tile's lockup latch nearer its
-``scan_out`` pins and the writer's chains to start nearer its ``scan_in``
-pins. The drop into the writer stays 0.07 points over its limit. The
-tiles' registers are clocked 12 to 14 ps before the top's and the writer's
-14 ps after, within half a delay buffer. Flat timing across the levels, and
-the budget correlation at the partition ports, were not run.
+The scan hops and the drop into the writer, open at the end of the first
+pass, passed sign-off in this pass (``runs/signoff-cvb.rst``). Flat timing
+and the budget correlation ran on the routed levels (``runs/checks.rst``).
+The partition clock pins land within 15 ps of their aim, under half of one
+delay buffer, since the hook adds whole buffers. Metal fill was not added, and
+the line SRAMs stay empty cells in the GDS.
+

@@ -62,13 +62,48 @@ the run with the port buffers alone (+27.4 and +9.8 ps). The worst setup
 path now runs from the right slice register of unit 2 into its odd product
 (``g_unit[2].right[31]`` to ``g_unit[2].u_unit.product_odd[14]``).
 
+Second pass
+-----------
+
+In this pass the tile kept its RTL and was laid out again five times. The
+first run made the first pass's layout again from the checkout on a new
+machine. The second took the hook changes of ``689c4c5`` (SRAM clock
+buffers, port register balance), which do nothing in a tile without SRAMs
+whose port registers lie within 3 ps of their mean, and gave the same
+timing. The third took the port budgets derived from flat timing in
+``165d5fe``, which raised every output budget and the right, stall, reset
+and left control input budgets (the specification lists them), so
+synthesis, placement and the flow ran again from the netlist. The fourth
+and fifth took the outline allowance of 9% and then 6%, with the
+configuration budget at 410 ps, and the last also spreads the lockup
+latches over four leaves (``LOCKUP_LEAF_SHARE``), after the fifth had put
+14 of them on one leaf and failed sign-off's clock slew limit.
+
+=============================== ============ ============
+Figure                          First pass   Last run
+                                last run
+=============================== ============ ============
+Clock latency, slow corner      250-262 ps   278-292 ps
+Tree skew                       12.5 ps      13.9 ps
+Hold buffers after the tree     466          495
+WNS, slow corner                +31.9 ps     +36.5 ps
+TNS, slow corner                0            0
+Worst hold, fast corner         +12.4 ps     +12.2 ps
+Global route overflow           1 track      0
+Router markers                  0            0
+Cell area with taps, no fill    3,210 um2    3,235 um2
+Utilization                     59%          59%
+Die                             120.42 x     120.31 x
+                                46.44 um     46.71 um
+=============================== ============ ============
+
 Not done or unchecked
 ---------------------
 
 The kit has no antenna rules, and no metal fill was added. The LEF abstract
 and the slow, typical and fast timing views for the top were written from
-the last run by ``make views-cvb_tile``. Their clock-to-output at
-``word_valid`` is 368, 254 and 190 ps at the three corners, so each view
-holds its own corner's delays.
+the last run by ``make views-cvb_tile``, one corner in each session. In the
+first pass their clock-to-output at ``word_valid`` was 368, 254 and 190 ps
+at the three corners, so each view holds its own corner's delays.
 
 .. image:: pictures/cvb_tile_route.png

@@ -125,6 +125,80 @@ placement had already named for the RTL (``g_bank[6]`` SRAM to
 gathered read data in the channel between the rows, or a copy of the read
 select for each group of banks, would remove it.
 
+Second pass
+-----------
+
+Runs 10 to 16 followed the RTL change of ``08847b3`` (a register for the
+gathered read data, a third skid entry, and the tile words taken in every
+cycle) and the function-mode exception on the scan inputs of ``decd989``.
+The netlist of run 10 still loaded each word's valid onto 128 enables; runs
+11 to 15 used the netlist of 13,595 cells. The tools now route a writer in
+about five minutes, so each run went from placement or the tree to GDS.
+
+=== ======================================= ======== ======== ======== ===============
+Run Change                                  Global   Final    Final    Port registers
+                                            route    WNS      hold     (latest after
+                                            overflow (ps)     (ps)     mean, ps)
+=== ======================================= ======== ======== ======== ===============
+10  gather register, scan inputs false in   not read +42.5    +13.7    +50.3 (sign-off)
+    function mode for setup
+11  tile words without an enable            5,840    -1.0     +10.4    +45.5 (sign-off)
+12  delay buffers on early port registers,  5,840    -86.2    -21.7    +29.1
+    SRAM clock buffer a strap pitch out
+13  placement density 0.1 above             2,570    +25.9    +15.7    +168.7
+    utilization, not 0.2
+14  tree cells under SRAM buffers resized   2,652    +17.2    +15.7    +28.3
+15  run 14 from the committed flow          2,652    +17.2    +15.7    +28.3
+16  port budgets from flat timing, outline  634      +32.9    +13.4    +18.0
+    allowance 42%
+=== ======================================= ======== ======== ======== ===============
+
+Run 11 met setup at sign-off but failed three other checks::
+
+    fail port_skew/func/SS/clk: 0.045526 ns (at most 0.04445), u_input.data[106]$_DFF_P_/CLK at 0.381, mean 0.3354; 55 of 854 port registers over
+    fail slew/func/SS: 5 pins over; worst rebuffer4994/A 0.4154 ns (at most 0.32), rebuffer2159/A 0.4132 ns (at most 0.32)
+    fail drop/VSS: 0.52643 % (at most 0.5), 3.69 mV at sram_clock_buffer_2 (87.858, 208.98)
+
+The slew misses were repeaters on 100 um wires along the south row, where
+the gather logic had been pushed by the crowd in the channel of the south
+row's third pair (``g_bank[6]``): 5,840 tracks of global-route overflow,
+all within x 100 to 160 um and y 0 to 60 um. Run 12 showed how much the
+crowd decides. With only the clock changed, one gather net ran 53 fF behind
+an OR4 and its repeater took 249 ps::
+
+     1   52.92  269.55  124.74  976.69 v _18584_/Y (OR4x2_ASAP7_75t_L)
+     2    6.22   47.93  249.18 1225.87 v rebuffer10909/Y (BUFx2_ASAP7_75t_L)
+                                -86.24   slack (VIOLATED)
+
+Placing at a density 0.1 above the utilization (run 13) halved the
+overflow and met setup with margin. The ground strap drop came from the
+pair of M5 straps nearest each SRAM: the halo cut its VSS strap, whose VDD
+partner stayed, so a BUFx12f at the row end drew its ground current 3.5 um
+along the rails. The SRAM clock buffer now stands one strap pitch out.
+
+Run 13 also showed why the port registers spread. Seven SRAM clock buffers
+had been hung on one net driven by a BUFx2 of the tree, whose branch of
+west-edge input registers then came 150 ps after the mean. The post-tree
+hook now records the arrival at each tree cell on a net before it gives the
+net SRAM buffers, and resizes the net's driver to the size that brings them
+back nearest that arrival (``clkbuf_5_2_0_clk`` became BUFx12f, within
+12.4 ps). The port registers then lay within 28.3 ps of their mean, under
+the hook's aim of 30 ps, and no delay buffer was needed.
+
+Run 16 took the port budgets derived from the flat timing of the routed
+design (``165d5fe``) and an outline allowance of 42%, the growth of the
+writer's cells from the scan netlist (2,462 um2) to run 15's routed layout
+(3,494 um2), in place of the common 5%, which had left run 15 at 54.1%
+against the target of 52%. The die grew from 233.23 to 241.65 um in width,
+global-route overflow fell to 634 tracks, and the routed writer sat at
+52.0%. The flow of ``841750a``, whose hook changes do nothing in the writer
+(three lockup latches move, all to one leaf), made the same layout again.
+
+A trial of the previous pass had stitched each chain out and back from its
+scan pins. It met setup (+12.4 ps) but failed port skew at 49.1 ps, and
+with the scan inputs false for setup in function mode the stitch order no
+longer matters for timing, so it was not kept.
+
 Not done or unchecked
 ---------------------
 
@@ -133,7 +207,7 @@ pairs, where the gap between the two macros' obstructions is 0.04 um and
 wide M4 needs 0.072 um. Sign-off's routing check passed, because both sides
 are fixed macro obstructions, and the SRAMs have no layout in the GDS. The
 macro placement should leave at least 0.072 um there. Metal fill was not
-added. The views for the top were written from run 8 by
+added. The views for the top were written from run 16 by
 ``make views-cvb_writer``.
 
 .. image:: pictures/cvb_writer_route.png

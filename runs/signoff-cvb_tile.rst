@@ -1,47 +1,83 @@
 Sign-off of cvb_tile
 ====================
 
-The whole sign-off ran three times on the routed tile, with
-``signoff run signoff/cvb_tile.toml --out build/signoff/cvb_tile``, both
-modes and every check. The first run read the layout of flow commit
-``f1476d6``. The second read the layout of flow commit ``1e03de8``, with
-``--record``, which wrote the tile's rows of ``runs/signoff.csv``. The third
-read the same layout, made again by the flow of commit ``c7a8356`` with the
-same result, and the bench of commit ``8d86044``, and ended in
-``SIGNOFF PASS cvb_tile``. Between the first two,
-``--only slack,electrical,clocks`` confirmed the port buffer fix. The
-netlist is that of RTL commit ``3973f3d``.
+The whole sign-off ran three times in the first pass and five times in
+this one, with ``make signoff-cvb_tile``, both modes and every check. The
+first pass ended in ``SIGNOFF PASS cvb_tile`` on the layout of flow commit
+``1e03de8`` and the netlist of RTL commit ``3973f3d``. This pass began on a
+new machine, whose build folder was empty, so run 4 judged that layout made
+again from the checkout. The tile's RTL did not change after that, but its
+port budgets (``165d5fe``, and the configuration budget once more after
+that), its outline allowance and the clock hook did, so it was synthesized
+and laid out again. Runs 5 to 8 were started with ``--record``, which
+writes the tile's rows of ``runs/signoff.csv``.
+
+=== ================================= ==========================================
+Run Layout                            Verdict
+=== ================================= ==========================================
+4   first pass, made again            PASS, 27 checks
+5   budgets of ``165d5fe``,           PASS, 26 checks; utilization 60.0%, over
+    allowance 5%                      the target of 58% by the project's check
+6   allowance 9%                      PASS, 26 checks; placed at 55.2%, under the
+                                      target by the placed floorplan check
+7   allowance 6%, configuration       FAIL on ``clocks``: 21 clock pins over the
+    budget 410 ps                     slew limit at TT
+8   lockup latches spread over        PASS, 26 checks
+    leaves
+=== ================================= ==========================================
+
+Run 7 failed where 14 of the 16 lockup latches had moved onto one leaf next to
+the ``scan_out`` pins::
+
+    fail slew/func/TT: 63.448 ps (at most 60), scan_lockup_2/CLK; 21 of 2952 pins over
+
+The hook after the tree now gives each leaf at most four of them
+(``LOCKUP_LEAF_SHARE``), and in run 8 they lay on four leaves, with the
+worst clock pin slew at 38.1 ps. Run 8 is the tile that the top's last run
+merges.
 
 Results
 -------
 
-=============================== ============ ============
-Figure                          First run    Last run
-=============================== ============ ============
-Verdict                         FAIL         PASS
-Failed checks                   gatesim,     none
+=============================== ============ ============ ============
+Figure                          First pass,  First pass,  This pass,
+                                first run    last run     run 8
+=============================== ============ ============ ============
+Verdict                         FAIL         PASS         PASS
+Failed checks                   gatesim,     none         none
                                 electrical,
                                 record
-Setup slack, function, SS       +33.4 ps     +40.2 ps
-Hold slack, function, FF        +9.7 ps      +11.9 ps
-Hold slack, function, SS        +25.7 ps     +36.2 ps
-Port register skew              9.6 ps       21.0 ps
-Clock pin slew, TT              28.6 ps      42.6 ps
-IR drop, VSS                    0.247%       0.248%
-Power                           6.98 mW      7.01 mW
-Cell area, no fill or taps      3,161 um2    3,190 um2
-Utilization                     58.8%        59.3%
-Router and DRC markers          0            0
-=============================== ============ ============
+Setup slack, function, SS       +33.4 ps     +40.2 ps     +43.1 ps
+Hold slack, function, FF        +9.7 ps      +11.9 ps     +12.1 ps
+Hold slack, function, SS        +25.7 ps     +36.2 ps     +36.3 ps
+Port register skew              9.6 ps       21.0 ps      14.8 ps
+Clock pin slew, TT              28.6 ps      42.6 ps      38.1 ps
+IR drop, VSS                    0.247%       0.248%       0.288%
+Power                           6.98 mW      7.01 mW      7.11 mW
+Cell area, no fill or taps      3,161 um2    3,190 um2    3,215 um2
+Utilization                     58.8%        59.3%        59.5%
+Router and DRC markers          0            0            0
+=============================== ============ ============ ============
+
+The worst paths and drops of run 8::
+
+    pass setup/func/SS 0.043098 ns (at least 0), g_unit[2].u_unit.product_odd[0]$_DFF_P_/QN to g_unit[2].u_unit.group_sum[14]$_DFF_P_/D
+    pass hold/func/SS 0.036316 ns (at least 0), g_unit[6].u_unit.left_operand[9]$_DFF_P_/QN to g_unit[6].u_unit.left_operand[8]$_DFF_P_/SI
+    pass port_skew/func/SS/clk 0.01478 ns (at most 0.04445), scan_lockup_0/CLK at 0.2693, mean 0.2546; 0 of 294 port registers over
+    pass slew/func/TT 38.06 ps (at most 60), scan_lockup_0/CLK; 0 of 2952 pins over
+    pass drop/VSS 0.28771 % (at most 0.5), 2.01 mV at clkbuf_leaf_0_clk (42.552, 10.8)
 
 Every layout check passed in all runs: placement and taps, grid, routing
 with no marker, DRC of the GDS on 36 of its 65 windows, LVS by tracing,
-power and IR drop. In the last run all 27 checks that apply pass, among
-them every timing check, equivalence with the synthesized netlist, the RTL
-check, gate-level simulation and the record of the figures.
+power and IR drop. In the first pass's last run all 27 checks that apply
+passed, among them every timing check, equivalence with the synthesized
+netlist, the RTL check, gate-level simulation and the record of the
+figures. In run 8 the 26 that apply passed, the record being written
+rather than compared. Its DRC ran on the deck's sample of
+windows, as before.
 
-Fixed between the runs
-----------------------
+Fixed in the first pass
+-----------------------
 
 The first run failed ``electrical`` because ``stall`` had no port buffer::
 

@@ -1,29 +1,43 @@
 name,figure,value
+cvb,bench_latency_cycles,14
+cvb,bench_strip_cycles,2032
+cvb,cell_area_um2,1652.38
+cvb,core_area_um2,100320
+cvb,die_area_um2,101063
+cvb,excepted_endpoints,96
+cvb,exceptions,4
+cvb,hold_slack_ns,0.014923
+cvb,period_ns,0.889
+cvb,power_mw,182.188
+cvb,setup_slack_ns,0.042154
+cvb,synth_cells,4919
+cvb,timed_endpoints,11488
+cvb,wire_length_um,167118
 cvb_tile,bench_latency_cycles,14
 cvb_tile,bench_strip_cycles,2032
-cvb_tile,cell_area_um2,3189.84
-cvb_tile,core_area_um2,5413.26
-cvb_tile,die_area_um2,5592.3
+cvb_tile,cell_area_um2,3214.69
+cvb_tile,core_area_um2,5440.56
+cvb_tile,die_area_um2,5619.77
 cvb_tile,excepted_endpoints,0
 cvb_tile,exceptions,2
-cvb_tile,hold_slack_ns,0.011901
+cvb_tile,hold_slack_ns,0.012117
 cvb_tile,period_ns,0.889
-cvb_tile,power_mw,7.01322
-cvb_tile,setup_slack_ns,0.040234
-cvb_tile,synth_cells,19839
+cvb_tile,power_mw,7.11243
+cvb_tile,setup_slack_ns,0.043098
+cvb_tile,synth_cells,19749
 cvb_tile,timed_endpoints,12352
-cvb_tile,wire_length_um,97118.8
+cvb_tile,wire_length_um,97963.7
 cvb_writer,bench_latency_cycles,14
 cvb_writer,bench_strip_cycles,2032
-cvb_writer,cell_area_um2,3354.27
-cvb_writer,core_area_um2,48056.7
-cvb_writer,die_area_um2,48532
-cvb_writer,excepted_endpoints,0
-cvb_writer,exceptions,2
-cvb_writer,hold_slack_ns,0.007845
+cvb_writer,cell_area_um2,3400.1
+cvb_writer,core_area_um2,50209.4
+cvb_writer,die_area_um2,50695.8
+cvb_writer,excepted_endpoints,16
+cvb_writer,exceptions,3
+cvb_writer,hold_slack_ns,0.013337
 cvb_writer,period_ns,0.889
-cvb_writer,power_mw,106.127
-cvb_writer,setup_slack_ns,-0.083928
-cvb_writer,synth_cells,13141
-cvb_writer,timed_endpoints,20058
-cvb_writer,wire_length_um,605586
+cvb_writer,power_mw,107.202
+cvb_writer,setup_slack_ns,0.032602
+cvb_writer,synth_cells,13210
+cvb_writer,timed_endpoints,22242
+cvb_writer,wire_length_um,602887

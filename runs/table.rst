@@ -3,7 +3,12 @@ Runs
 
 Synthesis rows give the ideal-clock slack that synthesis reports, before
 placement. Hold, overflow and DRC are not measured at that stage. Areas
-include the macros.
+include the macros. Route rows are the flow's final report (setup at the
+slow corner, hold at the fast corner, global-route overflow in tracks and
+the router's markers, of which the writer's six lie between abutting SRAM
+obstructions); sign-off rows are the whole sign-off run. The commit is
+the one whose files built the layout. Sign-off areas of the top are its
+own cells alone, those of the partitions include the writer's SRAMs.
 
 ============ ========= ============= ========= ========== ====== ======== ===== ==========
 Level        Commit    Stage         WNS ps    TNS ps     Hold   Overflow DRC   Area um2
@@ -23,4 +28,17 @@ cvb_writer   f1476d6   route         -2.5      -2.5       +6.0   1,458    6     
 cvb_writer   1e03de8   route         -72.3     -285.6     +9.3   4,470    6     26,075
 cvb_writer   1e03de8   sign-off      -83.9     -356.6     +7.8   n/a      0     25,826
 cvb          aa236ac   route         -75.3     -840       +14.6  1        0     82,099
+cvb_writer   689c4c5   route         +17.2     0          +15.7  2,652    6     not kept
+cvb_writer   689c4c5   sign-off      +41.2     0          +14.1  n/a      0     25,966
+cvb_tile     28256f6   route         +30.9     0          +12.0  0        0     3,210
+cvb_writer   28256f6   route         +32.9     0          +13.4  634      6     26,121
+cvb_writer   28256f6   sign-off      +32.6     0          +13.3  n/a      0     25,872
+cvb          28256f6   route         +48.7     0          +13.5  4        0     84,911
+cvb_tile     28256f6   sign-off      +37.2     0          +11.9  n/a      0     3,190
+cvb          28256f6   sign-off      +55.5     0          +13.3  n/a      0     1,635
+cvb_tile     841750a   route         +36.5     0          +12.2  0        0     3,235
+cvb_tile     841750a   sign-off      +43.1     0          +12.1  n/a      0     3,215
+cvb_writer   841750a   sign-off      +32.6     0          +13.3  n/a      0     25,872
+cvb          0b2e555   route         +43.9     0          +15.1  1        0     84,302
+cvb          0b2e555   sign-off      +42.2     0          +14.9  n/a      0     1,652
 ============ ========= ============= ========= ========== ====== ======== ===== ==========
