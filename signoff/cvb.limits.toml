@@ -44,3 +44,8 @@ max = 2040
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze around the partitions' outlines: 478.66 x 211.14 um
+[[goal]]
+figure = "die_area_um2"
+max = 101065

@@ -21,3 +21,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze from 58% utilization: 120.31 x 46.71 um
+[[goal]]
+figure = "die_area_um2"
+max = 5620

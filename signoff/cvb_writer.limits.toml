@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze from 52% utilization: 241.65 x 209.79 um
+[[goal]]
+figure = "die_area_um2"
+max = 50696
