@@ -120,25 +120,58 @@ check-scan-cases: check-scan
 		echo "the chain trace refused tests/cases/$${case%%:*}.sed" || exit 1; \
 	done
 
-# left line read to cost bank write on the flat netlist, from a short stream
+# Left line read to cost bank write for every word of a stream of several
+# strips, on the flat netlist. The one-pixel stream stays for the reset check.
 LATENCY_STREAM := tests/cases/latency_stream.hex
+LATENCY_STRIPS := tests/cases/latency_strips.hex
+LATENCY_LIMIT := 16
+LATENCY_NETLISTS = $(FLAT_DIR)/netlists.f
 
 .PHONY: check-latency check-latency-cases
 check-latency: check-flat-inputs check-cell-models
+	rm -rf $(CHECK_DIR)/latency
 	mkdir -p $(CHECK_DIR)/latency
-	cp $(LATENCY_STREAM) $(CHECK_DIR)/latency/stream.hex
-	cd $(CHECK_DIR)/latency && $(CHECK_GATE_SIMULATOR) $(gate_files) $(abspath scripts/latency_tb.sv) \
-		$(call check_sim_top,latency_tb) +beats=$$(wc -l < stream.hex) > latency.log 2>&1 \
-		|| { grep -v warning latency.log | tail -20; exit 1; }
-	grep -E '^(first|LATENCY)' $(CHECK_DIR)/latency/latency.log
+	grep -v '^//' $(LATENCY_STRIPS) > $(CHECK_DIR)/latency/stream.hex
+	cd $(CHECK_DIR)/latency && start=$$(date +%s) && \
+		{ $(CHECK_GATE_SIMULATOR) $(abspath $(SIM_DIR)/cells.v) $(SIM_MODELS) $$(cat $(abspath $(LATENCY_NETLISTS))) \
+			$(abspath scripts/latency_tb.sv) $(call check_sim_top,latency_tb) \
+			+beats=$$(wc -l < stream.hex) +limit=$(LATENCY_LIMIT) > latency.log 2>&1; \
+		status=$$?; \
+		echo "LATENCY $(LATENCY_STRIPS), simulation $$(($$(date +%s) - start)) s, exit $$status" >> latency.log; \
+		grep 'LATENCY' latency.log; \
+		test $$status -eq 0 || { grep -v -e warning -e LATENCY latency.log | tail -20; exit 1; }; }
 
-# A stream without right pixels starts no strip, so nothing can be measured.
-check-latency-cases:
-	! $(MAKE) --no-print-directory -f scripts/checks.mk check-latency CHECK_DIR=$(CHECK_DIR)/latency-bad \
-		LATENCY_STREAM=tests/cases/latency_no_right.hex FLAT_DIR=$(FLAT_DIR) SIM_DIR=$(SIM_DIR) \
-		> $(CHECK_DIR)/latency-bad.txt 2>&1
+# A stream without right pixels starts no strip, one whose last strip lacks
+# right pixels gives too few words, and one with a left packet cut short
+# gives words without a left read. A writer netlist with one cost SRAM's top
+# address pin tied high writes groups that no read agrees with, and a limit
+# under the true latency fails.
+latency_case = $(MAKE) --no-print-directory -f scripts/checks.mk check-latency CHECK_DIR=$(CHECK_DIR)/latency-$(1) \
+	FLAT_DIR=$(FLAT_DIR) SIM_DIR=$(SIM_DIR) $(2) > $(CHECK_DIR)/latency-$(1).txt 2>&1
+
+check-latency-cases: check-flat-inputs check-cell-models
+	! $(call latency_case,bad,LATENCY_STRIPS=tests/cases/latency_no_right.hex)
 	grep 'LATENCY not measured' $(CHECK_DIR)/latency-bad.txt
 	@echo "latency refused tests/cases/latency_no_right.hex"
+	! $(call latency_case,cut-right,LATENCY_STRIPS=tests/cases/latency_cut_right.hex)
+	grep -E 'LATENCY word count: [0-9]+ measured, the stream must give 6144' $(CHECK_DIR)/latency-cut-right.txt
+	@echo "latency refused tests/cases/latency_cut_right.hex"
+	! $(call latency_case,cut-left,LATENCY_STRIPS=tests/cases/latency_cut_left.hex)
+	grep -E 'LATENCY pairing: .* 96 unpaired' $(CHECK_DIR)/latency-cut-left.txt
+	@echo "latency refused tests/cases/latency_cut_left.hex"
+	rm -rf $(CHECK_DIR)/latency-tie-netlists
+	mkdir -p $(CHECK_DIR)/latency-tie-netlists
+	sed -f tests/cases/latency_address_tie.sed $$(grep -m1 cvb_writer $(FLAT_DIR)/netlists.f) \
+		> $(CHECK_DIR)/latency-tie-netlists/cvb_writer.v
+	! cmp -s $$(grep -m1 cvb_writer $(FLAT_DIR)/netlists.f) $(CHECK_DIR)/latency-tie-netlists/cvb_writer.v
+	grep -v cvb_writer $(FLAT_DIR)/netlists.f > $(CHECK_DIR)/latency-tie-netlists/netlists.f
+	echo $(abspath $(CHECK_DIR)/latency-tie-netlists/cvb_writer.v) >> $(CHECK_DIR)/latency-tie-netlists/netlists.f
+	! $(call latency_case,tie,LATENCY_NETLISTS=$(CHECK_DIR)/latency-tie-netlists/netlists.f)
+	grep -E 'LATENCY pairing: [1-9][0-9]* inconsistent' $(CHECK_DIR)/latency-tie.txt
+	@echo "latency refused tests/cases/latency_address_tie.sed"
+	! $(call latency_case,limit,LATENCY_STRIPS=$(LATENCY_STREAM) LATENCY_LIMIT=13)
+	grep 'LATENCY over the limit: 32 words over 13 cycles' $(CHECK_DIR)/latency-limit.txt
+	@echo "latency refused a limit of 13 cycles on $(LATENCY_STREAM)"
 
 # RTL from unknown values: no control output unknown once reset has acted
 RESET_DIR := $(CHECK_DIR)/reset
