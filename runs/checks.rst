@@ -120,3 +120,80 @@ The latency was measured with one strip and no back-pressure. The shift
 simulation has no timing, so the lockup latches are proven in order, not
 in time. The reset check covers one reset at start-up, not a reset in
 mid-traffic, which the testbench covers on the RTL.
+
+Latency of every word
+---------------------
+
+``make check-latency`` follows every cost word of a sustained stream through
+the flat routed netlist, in place of the first word of one strip. The stream
+(``tests/cases/latency_strips.hex``, written by ``scripts/latency_stream.py``)
+holds nine strips in two rows: five of width 64 and four narrower (33, 1, 16
+and 7 pixels), with offsets from 0 to 193. Its configuration packets include
+a width field of 0 and one above 64, a packet with two spare payload beats
+and two packets before one left header, and a packet of an unused type is
+dropped between them. One left packet carries four pixels beyond its width.
+``cost_ready`` is held high throughout.
+
+The netlists are those of the layouts of ``0b2e555`` from the finished
+whole sign-off runs named above, linked with the kit's cell models and
+simulated from unknown values without timing, by the check as committed in
+``5d75599``. The SRAM pins are sampled at the falling edge of the clock.
+
+Each cost SRAM write (chip and write enable high) is paired with the oldest
+left line read (chip enable high, write enable low) that still waits for a
+word of the write's block, bank bits 1:0. Strip parity, group and column are
+taken at both ends and must agree. The read gives them by its SRAM, by the
+number of returns to column 0 since the strip's first read, and by its
+address. The write gives them by its cost half, by address bits 7:5, and by
+address bits 4:0 over bank bit 2. The check fails on a word over 16 cycles,
+on a word count other than the stream's (32 words for each pixel of width),
+on a write that disagrees with its read or has none, on a read left without
+its four words, on a read out of pass order, and on any cycle with the
+writer's ``stall`` high or an SRAM enable unknown.
+
+.. code-block:: text
+
+   LATENCY simulated 15847 cycles, input taken until cycle 12675, cost_ready held high
+   LATENCY strips: 9 in the stream, 9 read, left line reads 3016, out of pass order 0
+   LATENCY words: 12064 expected, 12064 measured, 12064 paired, 0 inconsistent, 0 unpaired
+   LATENCY largest 14 cycles, smallest 14 cycles, limit 16, the read and write cycles both counted
+   LATENCY writer stall high or unknown in 0 cycles, SRAM enables or addresses unknown in 0 samples
+
+=========================== =================== ============================= =======
+Figure                      One-strip check     Every word                    Target
+=========================== =================== ============================= =======
+stream                      1 strip of 1 pixel  9 strips, 377 pixels of width
+words measured              first write only    12,064 of 12,064, all paired  all
+largest latency             14 cycles           14 cycles                     16
+smallest latency            14 cycles           14 cycles
+writer stall                not watched         0 cycles                      0
+cycles simulated            to the first write  15,847
+=========================== =================== ============================= =======
+
+The simulation takes 2 s, and ``make check-flat-inputs check-cell-models
+check-latency check-latency-cases`` 13 s in all. Every word takes exactly the
+14 cycles of the specification's pipeline table.
+
+=============================== ======================================== =========================================
+Bad input                       What it holds                            Refusal
+=============================== ======================================== =========================================
+``latency_no_right.hex``        one left pixel, no right pixels          ``LATENCY not measured: no bank write
+                                                                         within 4000 cycles of the last input
+                                                                         beat``
+``latency_cut_right.hex``       three strips, the third with 20 right    ``LATENCY word count: 4096 measured, the
+                                pixels missing, so it never starts       stream must give 6144``
+``latency_cut_left.hex``        three strips, the second with 3 left     ``LATENCY pairing: 0 inconsistent, 96
+                                pixels missing, so 96 words have no read unpaired``
+``latency_address_tie.sed``     the writer's netlist with address bit 7  ``LATENCY pairing: 861 inconsistent, 432
+                                of bank 2, half 0 tied high              unpaired``
+``latency_stream.hex``          a limit of 13 cycles                     ``LATENCY over the limit: 32 words over
+                                                                         13 cycles``
+=============================== ======================================== =========================================
+
+Not checked: back-pressure, since ``cost_ready`` stays high and no bank
+conflict occurs, and the in-order pairing would not hold under conflicts
+either. Timing is absent, so the count is in cycles of a zero-delay
+simulation. No reset falls in the middle of the stream, and only
+``UNITS = 16`` was run. A strip whose left packet is shorter than its width
+has columns without a left read, so such a stream is refused rather than
+measured.
