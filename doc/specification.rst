@@ -297,7 +297,7 @@ Physical design
 Outlines
 ~~~~~~~~
 
-Each outline is derived in the flow from the synthesized netlist: the cell
+Each outline was derived in the flow from the synthesized netlist: the cell
 area after the scan swap (``DFFHQNx1`` becomes ``SDFHx1``, 0.0729 um2 more,
 and 16 lockup latches are added), an allowance for the clock tree and
 repair, the tap cells, and the macros, over the target utilization. The
@@ -306,7 +306,8 @@ routed layout that the first full pass measured. In the writer it is the
 whole growth, 42%, most of it hold buffers at the SRAM inputs. In the tile,
 whose cells grew by 8.7%, it is 6%, so that the placed and the routed tile
 both lie within two points of the target. Core and die keep a margin of
-0.54 um on every side.
+0.54 um on every side. Since RTL freeze the flow keeps the outlines below
+and prints the size that the netlist would ask for beside them.
 
 RTL freeze
 ~~~~~~~~~~
@@ -352,17 +353,23 @@ tile column         ``u_tile0`` (north) to ``u_tile3`` (south), all R0, at
 120.31 um           a pitch of a quarter of the writer's height, with 5.2 um
                     channels that carry the right chain's return wires
 writer              ``u_writer`` at full core height, 3 um east of the
-241.65 um           tiles, its 16 cost SRAMs in eight mirrored pairs (MY
-                    west, R0 east, pins facing the pair's channel), banks 0
-                    to 3 in the north row and 4 to 7 in the south row, with
-                    the crossbar and reader in the channel between the rows
+241.65 um           tiles, its 16 cost SRAMs in eight mirrored pairs (pins
+                    facing the pair's channel), banks 0 to 3 in the north
+                    row (MY west, R0 east) and 4 to 7 in the south row (R180
+                    west, MX east), with the crossbar and reader in the
+                    channel between the rows
 east strip 14 um    the cost port buffers
 =================== ======================================================
 
 Each tile's word pins stand level with its quarter of the writer's west
 edge. Every south port (``clk``, ``rst_n``, ``scan_*``) lies under the west
-region and the tile column. Every SRAM is placed R0 or MY, because its pins
-are on the left edge on M4.
+region and the tile column. Every SRAM's pins are on its left edge on M4,
+so each copy is placed with that edge facing a logic channel. The read pins
+fill the lower 37 um of the cost SRAM, so the writer's south row is mirrored
+about the x axis and the read pins of both rows face the channel between
+them, where the reader gathers them. The backs of neighbouring pairs stand
+0.288 um apart, so that the router has a legal gap between the two
+obstructions.
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -24,7 +24,8 @@ export MAX_ROUTING_LAYER = M6
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export STRAP_PITCH = 5.4
+export M5_STRAP_PITCH = 5.4
+export M6_STRAP_PITCH = 5.4
 
 # placement and scan
 export PLACE_DENSITY_LB_ADDON = 0.2

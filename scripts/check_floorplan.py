@@ -7,6 +7,7 @@ from collections import defaultdict
 CHAINS = 16
 TOLERANCE = 2.0
 MIN_CHANNEL = 5.0
+MIRRORED_SOUTH_ROW = {"cvb_writer"}
 TOP_LAYER = 6
 
 # edge of each port group, and the stretch of that edge as fractions from the
@@ -199,18 +200,24 @@ def check(level, settings, design, sizes, classes, signal_pin):
         boxes[name] = (x, y, x + width, y + height)
     for name, (master, x, y, orientation) in sorted(macros.items()):
         box = boxes[name]
-        if orientation not in ("N", "FN"):
-            failures.append(f"macro: {name} is {orientation}, not R0 (N) or MY (FN)")
+        # the writer's south row is mirrored so that its read pins face the middle channel
+        south = level in MIRRORED_SOUTH_ROW and box[1] + box[3] < core[1] + core[3]
+        allowed = {"FS": "MX", "S": "R180"} if south else {"N": "R0", "FN": "MY"}
+        if orientation not in allowed:
+            names = " or ".join(f"{label} ({code})" for code, label in allowed.items())
+            failures.append(f"macro: {name} is {orientation}, not {names}")
             continue
         pin_x, pin_y = signal_pin[master]
+        if orientation in ("FS", "S"):
+            pin_y = sizes[master][1] - pin_y
         grid = design["tracks"].get(("M4", "Y"))
         if grid and abs(((y + pin_y - grid[0]) / grid[1]) % 1.0 - 0.5) < 0.49:
             failures.append(f"macro: {name} pins are off the M4 tracks")
         for other, other_box in boxes.items():
             if other < name and overlaps(box, other_box):
                 failures.append(f"macro: {name} overlaps {other}")
-        # the pin edge is west for R0 and east for MY
-        if orientation == "N":
+        # the pin edge is west for R0 and MX and east for MY and R180
+        if orientation in ("N", "FS"):
             facing = [box[0] - other_box[2] for other_box in boxes.values()
                       if other_box[2] <= box[0] and other_box[1] < box[3] and box[1] < other_box[3]]
             facing.append(box[0] - core[0])

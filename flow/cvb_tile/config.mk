@@ -3,7 +3,9 @@ include $(LEVEL_DIR)/../common.mk
 
 export DESIGN_NAME = cvb_tile
 
-# floorplan
+# floorplan, with the outline fixed at RTL freeze from the utilization target
+export PARTITION_DIE_WIDTH = 120.312
+export PARTITION_DIE_HEIGHT = 46.71
 export PARTITION_UTILIZATION = 58
 
 # The tile's cells grew by 8.7% from the scan netlist (2,958 um2) to the

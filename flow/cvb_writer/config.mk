@@ -6,19 +6,23 @@ export DESIGN_NAME = cvb_writer
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# floorplan, full height of the top's die
+# floorplan, full height of the top's die, with the outline fixed at RTL
+# freeze from the utilization target
+export PARTITION_DIE_WIDTH = 241.65
+export PARTITION_DIE_HEIGHT = 209.79
 export PARTITION_UTILIZATION = 52
 
 # The writer's cells grew by 42% from the scan netlist (2,462 um2) to the
 # routed layout (3,494 um2), most of it hold buffers at the SRAM inputs and
 # repair of the gather, which left it at 54% against the target of 52%.
 export REPAIR_ALLOWANCE = 42
-export PARTITION_DIE_HEIGHT = 210
 
 # The large clock buffers draw the most current, and at the common strap
 # pitch some stood up to 7.5 um along the rails from a strap, which gave
-# 0.58% of IR drop. Two thirds of that pitch brings them within 5.7 um.
-export STRAP_PITCH = 3.6
+# 0.58% of IR drop. Two thirds of that pitch on M5, which feeds the rails,
+# brings them within 5.7 um. M6 keeps the common pitch, since it carries
+# the wires across the SRAMs, where straps at 3.6 um overflowed.
+export M5_STRAP_PITCH = 3.6
 
 # The read gather and the crossbar crowd the channel of the south row's
 # third pair, where global routing overflowed by 5,840 tracks at the
@@ -29,8 +33,12 @@ export PLACE_DENSITY_LB_ADDON = 0.1
 export BANK_SRAM = fakeram_256x128
 export BANK_CHANNEL_SHARE = 60
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export MACRO_ROWS_HALO_X = 2
+# Three edges still overflowed global routing by one track each with a row
+# halo of 2 um, all at the SRAMs' pin edges, where every read and write wire
+# of a pair turns into its channel. A halo of 3 um gives those turns room.
+export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 2
+export BANK_BACK_GAP = 0.288
 export SRAM_STRAP_PITCH = 2.4
 export SRAM_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_R
 

@@ -24,7 +24,7 @@ foreach line [split [string trim $messages] "\n"] {
   }
 }
 
-# macros inside the core, R0 or MY, and apart
+# macros inside the core, unrotated, and apart
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
@@ -39,8 +39,8 @@ foreach inst [$block getInsts] {
        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
     lappend faults "macro $name lies outside the core"
   }
-  if { [$inst getOrient] ni {R0 MY} } {
-    lappend faults "macro $name is [$inst getOrient], not R0 or MY"
+  if { [$inst getOrient] ni {R0 MY MX R180} } {
+    lappend faults "macro $name is [$inst getOrient], not R0, MY, MX or R180"
   }
   if { ![$inst isFixed] } {
     lappend faults "macro $name is not fixed"

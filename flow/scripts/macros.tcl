@@ -24,9 +24,12 @@ set core_bottom [expr { double([$core yMin]) / $units }]
 set core_width [expr { double([$core dx]) / $units }]
 set core_top [expr { double([$core yMax]) / $units }]
 
-# four pairs a row, backs abutting, the rest of the width shared between the
-# pair channels and the west and east edges
-set free [expr { $core_width - 8 * $width }]
+# Four pairs a row, back to back, the rest of the width shared between the
+# pair channels and the west and east edges. The backs stand a gap apart
+# that the router can use, since 0.04 um between two obstructions left
+# wide M4 with no legal spacing.
+set back_gap $::env(BANK_BACK_GAP)
+set free [expr { $core_width - 8 * $width - 3 * $back_gap }]
 set channel [expr { $free * $::env(BANK_CHANNEL_SHARE) / 100.0 / 4 }]
 set edge [expr { ($free - 4 * $channel) / 2 }]
 puts [format "macros: pair channels %.2f um, west and east edges %.2f um, row gap %.2f um" \
@@ -48,8 +51,13 @@ proc on_grid { value offset pitch rounding } {
   return [expr { $steps * $pitch + $offset }]
 }
 
+# The read pins fill the lower 37 um of each SRAM. The south row is mirrored
+# about the x axis, so that the read pins of both rows face the channel
+# between the rows, where the reader gathers them. Unmirrored, the south
+# row's read data crossed 50 um of its pair channels to reach the reader and
+# overflowed global routing in the channel of the third pair.
 set north_y [on_grid [expr { $core_top - $height }] [expr { $track_y - $pin_y }] $pitch floor]
-set south_y [on_grid $core_bottom [expr { $track_y - $pin_y }] $pitch ceil]
+set south_y [on_grid $core_bottom [expr { $track_y - ($height - $pin_y) }] $pitch ceil]
 
 # the pins of an MY copy lie on its east edge; snapping rounds away from the
 # neighbour so that abutting backs never overlap
@@ -58,7 +66,7 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
   set west_x($pair) [on_grid $start [expr { $track_x - $width + $pin_x }] $pitch ceil]
   set east_x($pair) [on_grid [expr { $west_x($pair) + $width + $channel }] \
     [expr { $track_x - $pin_x }] $pitch ceil]
-  set start [expr { $east_x($pair) + $width }]
+  set start [expr { $east_x($pair) + $width + $back_gap }]
 }
 
 foreach entry $srams {
@@ -66,10 +74,10 @@ foreach entry $srams {
   set pair [expr { $bank % 4 }]
   set y [expr { $bank < 4 ? $north_y : $south_y }]
   if { $half == 0 } {
-    set orientation MY
+    set orientation [expr { $bank < 4 ? "MY" : "R180" }]
     set x $west_x($pair)
   } else {
-    set orientation R0
+    set orientation [expr { $bank < 4 ? "R0" : "MX" }]
     set x $east_x($pair)
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

@@ -52,6 +52,17 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   set tap_count [expr { $rows * (2 + int($core_width / $::env(TAP_DISTANCE) / 2)) }]
 }
 
+# The outline is fixed at RTL freeze. The size derived above is still
+# printed, so that a netlist which outgrows the outline is seen.
+if { [info exists ::env(PARTITION_DIE_WIDTH)] } {
+  puts [format "outline: the netlist asks for a core of %.3f x %.3f um, the fixed outline is kept" \
+    $core_width $core_height]
+  set core_width [expr { round(($::env(PARTITION_DIE_WIDTH) - 2 * $margin) / $site_width) * $site_width }]
+  set core_height [expr { round(($::env(PARTITION_DIE_HEIGHT) - 2 * $margin) / $row_height) \
+    * $row_height }]
+  set rows [expr { round($core_height / $row_height) }]
+}
+
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -130,7 +130,7 @@ foreach entry $sram_parents {
   # buffer, which draws the most current of any cell there, stands one strap
   # pitch out from the macro.
   set macro_box [[$pin getInst] getBBox]
-  set offset [expr { round($::env(STRAP_PITCH) * [$block getDbUnitsPerMicron]) }]
+  set offset [expr { round($::env(M5_STRAP_PITCH) * [$block getDbUnitsPerMicron]) }]
   if { $pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
     set x [expr { [$macro_box xMin] - [[$buffer getMaster] getWidth] - $offset }]
   } else {
