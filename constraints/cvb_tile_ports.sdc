@@ -22,16 +22,23 @@ set half_period [expr {[get_property [get_clocks clk] period] / 2}]
 # top and the tile do not share), and the time outside that the flat timing
 # of the routed design measured after the top's tree, over all four tiles,
 # plus 10 ps and rounded up to 10 ps (make check-budgets at commit 689c4c5).
+# The left and right budgets were raised again from the flat timing of the
+# layouts of commit 0b2e555, by 40 ps over the largest time outside and
+# rounded up to 10 ps, because the top's paths to those pins had moved by up
+# to 100 ps from one top layout to the next.
 
 # The left data come from the launch registers at the east side of the
 # top's west region, across the channel and up to 40 um along the tile
-# (90 + 40 + 30 ps). The step, valid and last bits reach all four tiles from
-# the launch stage and took up to 231 ps outside.
+# (90 + 40 + 30 ps), and took up to 181 ps at 0b2e555.
 set left_data [get_ports {left_slice* left_column* left_group* left_strip}]
-set_input_delay {*}$outside -max 160 $left_data
+set_input_delay {*}$outside -max 230 $left_data
 set_input_delay {*}$outside -min 0 $left_data
+
+# The step, valid and last bits took up to 353 ps at 0b2e555, when their
+# launch registers stood by their common fan-in, up to 200 um from the
+# northern tile. They now stand beside each tile's pins.
 set left_control [get_ports {left_step left_valid left_last}]
-set_input_delay {*}$outside -max 250 $left_control
+set_input_delay {*}$outside -max 400 $left_control
 set_input_delay {*}$outside -min 0 $left_control
 
 # Configuration and scan enable come from top registers on nets that span
@@ -46,11 +53,12 @@ set_input_delay {*}$outside -max 440 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # The right chain hops about 100 um along the channel below the previous
-# tile on the top's buffers, and took up to 354 ps outside on the way in
-# and 355 ps on the way out.
-set_input_delay {*}$outside -max 370 [get_ports right_in*]
+# tile on the top's buffers. The time in takes in the previous tile's path
+# from its last unit to its pin, which took up to 422 ps at 0b2e555, and
+# the time out took up to 389 ps.
+set_input_delay {*}$outside -max 470 [get_ports right_in*]
 set_input_delay {*}$outside -min 0 [get_ports right_in*]
-set_output_delay {*}$outside -max 370 [get_ports right_out*]
+set_output_delay {*}$outside -max 430 [get_ports right_out*]
 set_output_delay {*}$outside -min 0 [get_ports right_out*]
 
 # stall comes from one writer register along the writer's west edge, about

@@ -4,8 +4,9 @@ Bowerbird-CVB design review
 The plan was reviewed against the requirements before design work began.
 Each row below is a fault that was shown with a concrete case, the fix taken
 into the specification, and the test or run that covers it. Rows D1 to D2
-come from a second reading of the plan, and rows S1 to S2 were found while the
-specification was written. A row's status names the commit at which the
+come from a second reading of the plan, rows S1 to S2 were found while the
+specification was written, and rows L1 to L2 were found in layout runs and
+change the floorplan. A row's status names the commit at which the
 covering run last showed the outcome. Bench runs are those of the sign-off
 testbench (``tb/cvb_tb.sv``), run by ``signoff run signoff/cvb.toml --only
 bench``.
@@ -168,3 +169,25 @@ Findings
        with the block idle.
      - bench run ``workload`` (``FIGURE latency_cycles``)
      - 14 cycles, ``08847b3``
+   * - L1
+     - The cost SRAM's read pins fill its lower 37 um. In the writer's south
+       row they face the die's south edge, 50 um from the reader in the
+       channel between the rows, and the read data of four pairs crowded the
+       third pair's channel: 1,007 tracks of global-route overflow.
+     - medium
+     - The south row is mirrored about the x axis (R180 west, MX east), so
+       the read pins of both rows face the middle channel. The backs of
+       neighbouring pairs stand 0.288 um apart.
+     - writer global route and the floorplan check
+     - pending
+   * - L2
+     - The plan puts one launch register per tile next to the tile's pins,
+       but the placer gathered all four near their common fan-in. The step
+       of ``u_tile0`` then spent 353 ps outside the tile against its budget
+       of 250 ps, and the budget correlation failed by 103 ps.
+     - medium
+     - The top's placement moves each register that drives a tile's left
+       pin, with the cell behind it, into the launch strip beside that pin,
+       and the left and right budgets are derived again with 40 ps of margin.
+     - ``make check-budgets`` on the flat routed design
+     - pending

@@ -19,11 +19,11 @@ gds = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.gds"
 # port budgets, as derived in the constraints
 [[timing.port]]
 name = ["left_step", "left_valid", "left_last"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = ["left_*"]
-input_ns = [0.0, 0.16]
+input_ns = [0.0, 0.23]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -35,11 +35,11 @@ input_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = ["right_in*"]
-input_ns = [0.0, 0.37]
+input_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = ["right_out*"]
-output_ns = [0.0, 0.37]
+output_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = ["stall"]

@@ -47,7 +47,8 @@ export BUMP_PITCH = 50
 export BUMP_SIZE = 16
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place.tcl
+export LAUNCH_PIN_OFFSET = 1
 
 # clock tree, with the line SRAMs hung on the register tree after it
 export LINE_SRAM = fakeram7_64x256
