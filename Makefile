@@ -67,13 +67,13 @@ $(PARTITIONS:%=early-placed-%): early-placed-%:
 
 # Every level from a clean checkout to GDS and its views, the whole sign-off
 # of each level in turn (the top's 'levels' check reads the partitions'
-# runs), then the project's own checks on the flat routed design.
-.PHONY: signoff
+# runs), then the project's own checks on the flat routed design. The three
+# syntheses and the two partitions' layouts run side by side, four threads
+# each.
+.PHONY: signoff $(PARTITIONS:%=layout-%)
 signoff:
-	$(MAKE) synth
-	$(MAKE) place-cvb_tile place-cvb_writer
-	$(MAKE) final-cvb_tile final-cvb_writer
-	$(MAKE) views-cvb_tile views-cvb_writer
+	$(MAKE) -j3 synth
+	$(MAKE) -j2 $(PARTITIONS:%=layout-%)
 	$(MAKE) place-cvb
 	$(MAKE) route-cvb
 	$(MAKE) final-cvb
@@ -82,6 +82,11 @@ signoff:
 	$(MAKE) signoff-cvb_writer
 	$(MAKE) signoff-cvb
 	$(MAKE) checks check-cases
+
+$(PARTITIONS:%=layout-%): layout-%:
+	$(MAKE) place-$*
+	$(MAKE) final-$*
+	$(MAKE) views-$*
 
 # Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
 # extracted SPEF and the constraints of both modes.
