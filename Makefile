@@ -83,20 +83,4 @@ signoff:
 	$(MAKE) signoff-cvb
 	$(MAKE) checks check-cases
 
-# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
-# extracted SPEF and the constraints of both modes.
-HANDOFF_DIR := build/handoff
-
-handoff_views = $(call flow_results,$(1))/6_final.gds $(call flow_results,$(1))/6_final.v \
-	$(call flow_results,$(1))/6_final.spef $(ABSTRACT_WORK)/$(1)/$(1).lef \
-	$(foreach corner,slow typical fast,$(ABSTRACT_WORK)/$(1)/$(1)_$(corner).lib)
-
-.PHONY: handoff
-handoff:
-	rm -rf $(HANDOFF_DIR)
-	for level in $(LEVELS); do mkdir -p $(HANDOFF_DIR)/$$level; done
-	$(foreach level,$(LEVELS),cp $(call handoff_views,$(level)) $(HANDOFF_DIR)/$(level)/ && \
-		cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc constraints/$(level)_ports.sdc \
-		$(HANDOFF_DIR)/$(level)/ &&) true
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > manifest.txt
-	@echo "hand-off views in $(HANDOFF_DIR)"
+include scripts/handoff.mk
