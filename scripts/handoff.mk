@@ -7,6 +7,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_FLAT := build/checks/flat
 HANDOFF_FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+HANDOFF_LATENCY := build/checks/latency/latency.log
 
 # sign-off names its corners after the kit's libraries
 signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -19,7 +20,7 @@ handoff_level_inputs = $(call flow_results,$(1))/6_final.gds $(ABSTRACT_WORK)/$(
 
 HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(call handoff_level_inputs,$(level))) \
 	$(HANDOFF_FLAT)/inputs.tcl $(HANDOFF_FLAT)/budget_correlation.txt $(HANDOFF_FLAT)/budget_failures.txt \
-	build/checks/latency/latency.log \
+	$(HANDOFF_LATENCY) \
 	$(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(run).summary $(HANDOFF_FLAT)/$(run).paths)
 
 # Hand-off views of every level from the build of 'make signoff', the tables
@@ -81,13 +82,14 @@ handoff-tables:
 	python3 scripts/handoff_pins.py $(foreach level,cvb cvb_tile cvb_writer,build/signoff/$(level)/layout/final.def) \
 		$(HANDOFF_DIR)/pins.tsv $(HANDOFF_DIR)/pins_summary.tsv
 
-# Flat timing as the checks left it, with the slew and capacitance limits and
-# the clock insertion delay measured on the same inputs.
+# Flat timing as the checks left it, with the slew and capacitance limits,
+# the clock insertion delay and the scan enable tree measured on the same
+# inputs.
 handoff-flat:
 	rm -rf $(HANDOFF_DIR)/flat
 	mkdir -p $(HANDOFF_DIR)/flat $(HANDOFF_WORK)/flat
 	cp $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(run).summary $(HANDOFF_FLAT)/$(run).paths) \
-		$(HANDOFF_FLAT)/budget_correlation.txt $(HANDOFF_FLAT)/budget_failures.txt build/checks/latency/latency.log \
+		$(HANDOFF_FLAT)/budget_correlation.txt $(HANDOFF_FLAT)/budget_failures.txt $(HANDOFF_LATENCY) \
 		$(HANDOFF_DIR)/flat/
 	for run in $(HANDOFF_FLAT_RUNS); do \
 		CHECK_MODE=$${run%_*} CHECK_CORNER=$${run#*_} CHECK_OUT=$(HANDOFF_DIR)/flat/$$run \
@@ -98,10 +100,17 @@ handoff-flat:
 		CHECK_CORNER=$$corner CHECK_OUT=$(HANDOFF_DIR)/flat/clock_insertion_$$corner.tsv \
 		CHECK_INPUTS=$(HANDOFF_FLAT)/inputs.tcl $(CHECK_TIMER) scripts/clock_insertion.tcl \
 			> $(HANDOFF_WORK)/flat/insertion_$$corner.log 2>&1 || { tail -5 $(HANDOFF_WORK)/flat/insertion_$$corner.log; exit 1; }; \
+		CHECK_CORNER=$$corner CHECK_OUT=$(HANDOFF_DIR)/flat/scan_enable_$$corner.txt \
+		CHECK_INPUTS=$(HANDOFF_FLAT)/inputs.tcl $(CHECK_TIMER) scripts/scan_enable.tcl \
+			> $(HANDOFF_WORK)/flat/scan_enable_$$corner.log 2>&1 || { tail -5 $(HANDOFF_WORK)/flat/scan_enable_$$corner.log; exit 1; }; \
 	done
 	cat $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_DIR)/flat/$(run).summary $(HANDOFF_DIR)/flat/$(run).limits.summary) \
-		> $(HANDOFF_DIR)/flat/summary.txt
+		$(HANDOFF_DIR)/flat/scan_enable_slow.txt $(HANDOFF_DIR)/flat/scan_enable_fast.txt > $(HANDOFF_DIR)/flat/summary.txt
 	grep -h '^LATENCY' $(HANDOFF_DIR)/flat/latency.log >> $(HANDOFF_DIR)/flat/summary.txt
+	for corner in slow fast; do \
+		sed -n "s/^all\t[0-9]*\t\([^\t]*\)\t\([^\t]*\)\t\(.*\)/clock insertion $$corner: clk to every register and SRAM \1 to \3 ps, mean \2 ps/p" \
+			$(HANDOFF_DIR)/flat/clock_insertion_$$corner.tsv; \
+	done >> $(HANDOFF_DIR)/flat/summary.txt
 	echo "budget correlation: $$(grep -c . $(HANDOFF_DIR)/flat/budget_failures.txt) port checks over the limit," \
 		"listed in budget_failures.txt" >> $(HANDOFF_DIR)/flat/summary.txt
 	cat $(HANDOFF_DIR)/flat/summary.txt
