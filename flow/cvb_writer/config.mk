@@ -19,10 +19,11 @@ export REPAIR_ALLOWANCE = 42
 
 # The large clock buffers draw the most current, and at the common strap
 # pitch some stood up to 7.5 um along the rails from a strap, which gave
-# 0.58% of IR drop. Two thirds of that pitch on M5, which feeds the rails,
-# brings them within 5.7 um. M6 keeps the common pitch, since it carries
-# the wires across the SRAMs, where straps at 3.6 um overflowed.
+# 0.58% of IR drop. Two thirds of that pitch brings them within 5.7 um. M6
+# takes the same pitch: sign-off feeds the writer at its M6 pins, and with
+# M6 at the common pitch the drop was 0.58% again.
 export M5_STRAP_PITCH = 3.6
+export M6_STRAP_PITCH = 3.6
 
 # The read gather and the crossbar crowd the channel of the south row's
 # third pair, where global routing overflowed by 5,840 tracks at the
@@ -33,10 +34,7 @@ export PLACE_DENSITY_LB_ADDON = 0.1
 export BANK_SRAM = fakeram_256x128
 export BANK_CHANNEL_SHARE = 60
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-# Three edges still overflowed global routing by one track each with a row
-# halo of 2 um, all at the SRAMs' pin edges, where every read and write wire
-# of a pair turns into its channel. A halo of 3 um gives those turns room.
-export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export BANK_BACK_GAP = 0.288
 export SRAM_STRAP_PITCH = 2.4

@@ -19,7 +19,7 @@ proc ungated { net } {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { ![regexp {^(BUF|INV)} $master] } {
+    if { ![regexp {^(BUF|INV|CKINV)} $master] } {
       return 0
     }
     set net NULL
@@ -44,7 +44,7 @@ proc centre_of { box } {
 set leaves {}
 foreach net [$block getNets] {
   set driver [clock_driver $net]
-  if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+  if { $driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]] } {
     continue
   }
   set flops 0
