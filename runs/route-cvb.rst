@@ -206,6 +206,53 @@ that pin, the time to load 128 enables, while the tile was clocked 162 ps
 after the writer's pin. Without the enable the same interface met by
 171.5 ps, and the worst path moved inside the top.
 
+Third pass
+----------
+
+The top was placed and routed again after the budget correlation had
+failed at two tile pins (``runs/budgets.rst``) and the writer's floorplan
+had changed (``runs/route-cvb_writer.rst``). The placement hook now moves
+each tile's launch registers beside its left pins after global placement.
+Each run went from the floorplan to GDS with ``make place-cvb route-cvb
+final-cvb``.
+
+=== ========================================= ======== ======= ======== ========
+Run Change                                    Global   Router  Final    Final
+                                              route    markers WNS (ps) hold
+                                              overflow                  (ps)
+=== ========================================= ======== ======= ======== ========
+1   flow of ``0b2e555``                       1        0       +43.9    +15.1
+2   launch registers beside their tiles,      1        10      +12.1    \-
+    new tile and writer views
+3   tile outline held at its RTL-freeze size  0        0       +47.2    +14.4
+4   writer with M6 straps at 3.6 um           0        0       +53.7    +14.6
+=== ========================================= ======== ======= ======== ========
+
+Run 2 used a tile whose outline the flow had derived again from a netlist
+synthesized with the new budgets, 120.47 x 46.98 um instead of 120.31 x
+46.71 um. The top's die grew with it, its M6 straps moved against the
+``feat_data`` pins on the west edge, and the router left ten spacing
+markers between those pins' wires and the VSS straps. The partitions' flow
+now keeps the outline of RTL freeze and prints what the netlist would ask
+for beside it, and run 3 has the die of ``0b2e555`` again, 478.66 x
+211.14 um.
+
+With the launch registers beside their pins, the paths into the tiles'
+left pins have over 300 ps of slack at placement, where ``u_tile0``'s step
+had 84 ps in the flat timing of ``0b2e555``:
+
+.. code-block:: none
+
+   launch to tile left inputs         max slack    320.5  from u_launch.left_step[3]$_SDFFE_PP0P_/QN  to u_tile3/left_step
+
+The post-tree hook aligned the partition clock pins as before:
+
+.. code-block:: none
+
+   clock tree: u_tile0 from 229.4 to 263.6, aim 254.6 (insertion 249.1), 1 delay buffers
+   clock tree: u_tile2 from 243.1 to 243.1, aim 254.6 (insertion 249.1), 0 delay buffers
+   clock tree: u_writer from 117.6 to 148.3, aim 136.8 (insertion 366.9), 1 delay buffers
+
 Not done or unchecked
 ---------------------
 

@@ -97,6 +97,34 @@ Die                             120.42 x     120.31 x
                                 46.44 um     46.71 um
 =============================== ============ ============
 
+Third pass
+----------
+
+The tile's left and right budgets were raised for the budget correlation
+(``runs/budgets.rst``), which changed its constraints and so its netlist:
+19,920 cells instead of 19,749, 2,765.4 um2 instead of 2,743.7. The flow
+had derived the outline from the netlist until then, and the first run
+came out at 120.47 x 46.98 um, over the outline of RTL freeze, which is
+now a locked goal of 5,620 um2. The flow now keeps the outline of RTL
+freeze (120.31 x 46.71 um) and prints the core that the netlist would ask
+for, 120.10 x 45.63 um, beside it.
+
+=============================== ============ ============
+Figure                          ``841750a``  ``e359ed0``
+=============================== ============ ============
+Worst setup, sign-off, SS       +43.1 ps     +41.1 ps
+Worst hold, sign-off, FF        +12.1 ps     +13.3 ps
+Port register skew, sign-off    14.8 ps      21.7 ps
+IR drop, sign-off               0.288%       0.262%
+Global route overflow           0            0
+Router markers                  0            0
+Die area                        5,619.8 um2  5,619.8 um2
+Utilization, sign-off           59.5%        59.7%
+=============================== ============ ============
+
+The whole sign-off of this layout ends in ``SIGNOFF PASS``
+(``runs/signoff-cvb_tile.rst``).
+
 Not done or unchecked
 ---------------------
 

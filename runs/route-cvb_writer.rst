@@ -199,15 +199,121 @@ scan pins. It met setup (+12.4 ps) but failed port skew at 49.1 ps, and
 with the scan inputs false for setup in function mode the stitch order no
 longer matters for timing, so it was not kept.
 
+Third pass
+----------
+
+Runs 17 to 23 aimed at a writer that routes with no global-route overflow
+and no router markers, with IR drop, port skew and timing still passing.
+Each went from the floorplan to GDS with ``make place-cvb_writer
+final-cvb_writer`` on the netlist of ``c0d178e`` (synthesis unchanged since
+``08847b3``). Runs 20 to 22 ran in scratch copies of the project, and their
+IR drop and port skew come from ``signoff run --only power,ir,clocks`` on
+each. Setup and hold are the flow's final report.
+
+=== ======================================= ======== ======= ======== ======== ========= =========
+Run Change                                  Global   Router  Final    Final    IR drop   Port
+                                            route    markers WNS (ps) hold     (worst    skew
+                                            overflow                  (ps)     rail)     (ps)
+=== ======================================= ======== ======= ======== ======== ========= =========
+16  last run of the second pass             634      6       +32.9    +13.4    0.321%    18.0
+17  M6 straps at 5.4 um, M5 at 3.6 um;      1,007    0       +21.3    \-       \-        \-
+    pair backs 0.288 um apart
+18  south row mirrored (R180, MX)           3        0       +17.8    \-       \-        \-
+19  row halo 3 um                           0        0       +8.7     +13.3    0.586%    52.9
+20  halo 3 um, M6 at 3.6 um                 4        0       +9.9     +13.6    0.389%    55.7
+21  halo 2 um, M6 at 3.6 um                 3        0       +39.3    +15.7    0.445%    26.6
+22  run 21 with soft blockages 8 um deep    3        0       +5.4     +13.7    \-       \-
+    at the mouths of the pair channels
+23  run 21 again, from the committed flow   3        0       +39.3    +15.7    see       see
+                                                                                sign-off  sign-off
+=== ======================================= ======== ======= ======== ======== ========= =========
+
+Run 17 separated the pitches of M5 and M6 in the grid script and left a
+gap of 0.288 um between the backs of neighbouring pairs, where 0.04 um had
+held the six markers. The markers went, but the overflow rose, all of it
+in the south row around the third pair's channel (x 120 to 160 um, y 0 to
+60 um), on nets such as the read data of ``g_bank[6]`` and ``g_bank[7]``
+and the gathered read registers. The cost SRAM's read pins fill its lower
+37 um (``rd_out`` at y 0.05 to 36.6 um), so in the south row they faced
+the die's south edge, 50 um from the reader in the channel between the
+rows, while in the north row they face that channel. Run 18 mirrors the
+south row about the x axis, and the global route's demand fell from
+1,069,812 to 921,287 and its overflow to three edges:
+
+.. code-block:: none
+
+   run 17  Total          4359745        1069812           24.54%             4 /  2 / 1007
+   run 18  Total          4359195         921287           21.13%             1 /  1 /    3
+
+Global-route overflow by 20 um square of the writer (x east, y north, in
+um; tracks over the adjusted capacity, from each run's congestion report),
+before the south row was mirrored and in the final layout:
+
+.. code-block:: none
+
+   run 17 total 1007
+      y\x     0   20   40   60   80  100  120  140  160  180  200  220  240
+      200     .    .    .    .    .    .    .    .    .    .    .    .    .
+      180     .    .    .    .    .    .    .    .    .    .    .    .    .
+      160     .    .    .    .    .    .    .    .    .    .    .    .    .
+      140     .    .    .    .    .    .    .    .    .    .    .    .    .
+      120     .    .    .    .    .    .    .    .    .    .    .    .    .
+      100     .    .    .    .    .    .    .    .    .    .    .    .    .
+       80     .    .    .    .    .    .    7    2    .    .    .    .    .
+       60     .    .    .    .    .    .   27    .    .    .    .    .    .
+       40     .    .    .    .    .    4   42   41    .    .    .    .    .
+       20     .    .    .    .    .    8  234  187    4    .    .    .    .
+        0     .    .    .    .    .   25  293  133    .    .    .    .    .
+   run 23 total 3
+      y\x     0   20   40   60   80  100  120  140  160  180  200  220  240
+      200     .    .    .    .    .    .    .    .    .    .    .    .    .
+      180     .    .    .    .    .    .    .    .    .    .    .    .    .
+      160     .    .    .    .    .    .    .    .    .    .    .    .    .
+      140     .    .    .    .    .    .    .    .    .    .    .    .    .
+      120     .    .    .    .    .    .    .    .    .    .    .    .    .
+      100     .    .    .    .    .    .    .    .    .    .    .    .    .
+       80     .    .    .    .    .    .    3    .    .    .    .    .    .
+       60     .    .    .    .    .    .    .    .    .    .    .    .    .
+       40     .    .    .    .    .    .    .    .    .    .    .    .    .
+       20     .    .    .    .    .    .    .    .    .    .    .    .    .
+        0     .    .    .    .    .    .    .    .    .    .    .    .    .
+
+The three edges of run 18 lay at SRAM pin edges, where a pair's wires turn
+into a channel. A row halo of 3 um (run 19) took them to zero, but the
+whole sign-off of run 19 failed IR drop (0.579% on VDD and 0.586% on VSS,
+at a clock buffer in the west strip) and port skew (52.9 ps against
+44.45 ps, 15 input registers late). Runs 20 and 21 separate the two
+settings. IR drop follows the M6 pitch, because sign-off feeds the writer
+at its M6 pins, 39 of them at 5.4 um against 58 at 3.6 um. Port skew
+follows the halo: with 3 um the west strip of input registers is 1 um
+narrower, and the tree reached 15 of them 50 ps late. Run 22 put soft
+blockages at the eight channel mouths, and the three overflowing edges
+moved over the south SRAMs instead, at 34 ps less setup slack.
+
+The writer is built as run 21 (run 23 repeats it from the committed flow
+and gives the same DEF). Its global route leaves three edges one track
+over the adjusted capacity, each with free tracks, at the corner of
+``g_bank[6]``'s west SRAM where the read wires of the third pair turn into
+the middle channel:
+
+.. code-block:: none
+
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+   bbox = (136.8000, 82.0800) - (137.3700, 82.6500)    capacity:6 usage:7
+   bbox = (137.3700, 83.7900) - (137.9400, 84.3600)    capacity:10 usage:11
+   bbox = (137.9400, 83.7900) - (138.5100, 84.3600)    capacity:21 usage:22
+
+Three attempts (runs 19, 20 and 22) did not close these three edges
+without losing IR drop or port skew, so they stay open with their cause.
+The router leaves no marker.
+
 Not done or unchecked
 ---------------------
 
-The router leaves six M4 spacing markers at the abutting backs of the SRAM
-pairs, where the gap between the two macros' obstructions is 0.04 um and
-wide M4 needs 0.072 um. Sign-off's routing check passed, because both sides
-are fixed macro obstructions, and the SRAMs have no layout in the GDS. The
-macro placement should leave at least 0.072 um there. Metal fill was not
-added. The views for the top were written from run 16 by
-``make views-cvb_writer``.
+The six M4 spacing markers at the abutting backs of the SRAM pairs, which
+sign-off's routing check could not see because both sides are macro
+obstructions, were removed in the third pass by a gap of 0.288 um. Three
+global-route edges stay one track over the adjusted capacity (run 21).
+Metal fill was not added.
 
 .. image:: pictures/cvb_writer_route.png

@@ -15,29 +15,29 @@ cvb,timed_endpoints,11488
 cvb,wire_length_um,167118
 cvb_tile,bench_latency_cycles,14
 cvb_tile,bench_strip_cycles,2032
-cvb_tile,cell_area_um2,3214.69
+cvb_tile,cell_area_um2,3225.62
 cvb_tile,core_area_um2,5440.56
 cvb_tile,die_area_um2,5619.77
 cvb_tile,excepted_endpoints,0
 cvb_tile,exceptions,2
-cvb_tile,hold_slack_ns,0.012117
+cvb_tile,hold_slack_ns,0.013322
 cvb_tile,period_ns,0.889
-cvb_tile,power_mw,7.11243
-cvb_tile,setup_slack_ns,0.043098
-cvb_tile,synth_cells,19749
+cvb_tile,power_mw,7.30883
+cvb_tile,setup_slack_ns,0.041106
+cvb_tile,synth_cells,19920
 cvb_tile,timed_endpoints,12352
-cvb_tile,wire_length_um,97963.7
+cvb_tile,wire_length_um,97604.4
 cvb_writer,bench_latency_cycles,14
 cvb_writer,bench_strip_cycles,2032
-cvb_writer,cell_area_um2,3400.1
+cvb_writer,cell_area_um2,3408.53
 cvb_writer,core_area_um2,50209.4
 cvb_writer,die_area_um2,50695.8
 cvb_writer,excepted_endpoints,16
 cvb_writer,exceptions,3
-cvb_writer,hold_slack_ns,0.013337
+cvb_writer,hold_slack_ns,0.015102
 cvb_writer,period_ns,0.889
-cvb_writer,power_mw,107.202
-cvb_writer,setup_slack_ns,0.032602
+cvb_writer,power_mw,106.807
+cvb_writer,setup_slack_ns,0.045713
 cvb_writer,synth_cells,13210
 cvb_writer,timed_endpoints,22242
-cvb_writer,wire_length_um,602887
+cvb_writer,wire_length_um,526915
