@@ -26,34 +26,18 @@
     "sync": true
   },
   "bench": {
-    "top": "cvb_tb",
+    "top": "cvb_writer_tb",
     "files": [
-      "rtl/cvb_tile_unit.sv",
-      "rtl/cvb_tile.sv",
-      "rtl/cvb_sram_line.sv",
-      "rtl/cvb_line_memory.sv",
-      "rtl/cvb_parser.sv",
-      "rtl/cvb_sequencer.sv",
-      "rtl/cvb_launch.sv",
-      "rtl/cvb.sv",
-      "tb/cvb_model_pkg.sv",
-      "tb/cvb_tb.sv"
+      "tb/cvb_writer_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_writer",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=reset +seed=1",
-      "+test=stall_reset +seed=1",
-      "+test=config +seed=1",
-      "+test=offset +seed=1",
-      "+test=narrow +seed=1",
-      "+test=slow_reader +seed=1",
-      "+test=malformed +seed=1",
-      "+test=odd +seed=1",
-      "+test=random +seed=1",
+      "+test=stream +seed=1",
+      "+test=queues +seed=1",
+      "+test=queues +seed=2",
+      "+test=release +seed=1",
       "+test=resets +seed=1"
     ]
   },

@@ -11,6 +11,12 @@ module cvb_writer_tb;
   // a read beat can sit in the east edge registers for a while, but never this many
   localparam int EDGE_BEATS = 8;
 
+  // last word offered to the first beat of its strip, when the reader is idle: queue entry,
+  // bank write, then four cycles to the first beat
+  localparam int LAST_WORD_TO_BEAT = 6;
+
+  localparam int STRIP_CYCLES = 16 * (DISPARITIES - 1 + WIDTH_MAX);
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
@@ -119,7 +125,7 @@ module cvb_writer_tb;
 
   // strips, steps and beats of the stream since the last reset
   typedef enum int {ORDER_TOP, ORDER_PARITY, ORDER_COLUMN, ORDER_SHUFFLE} order_t;
-  typedef enum int {ACTION_STEP, ACTION_CONFIG, ACTION_WAIT} action_kind_t;
+  typedef enum int {ACTION_STEP, ACTION_FILL, ACTION_CONFIG, ACTION_WAIT} action_kind_t;
 
   typedef struct {
     int width;
@@ -127,6 +133,8 @@ module cvb_writer_tb;
     int beats;
     int taken;
     int last_cycle;
+    int last_offered;
+    int first_cycle;
   } strip_t;
 
   typedef struct {
@@ -167,20 +175,23 @@ module cvb_writer_tb;
     received = 0;
   endtask
 
-  task automatic add_strip(int width, int offset, order_t order, int first_column = -1);
+  task automatic add_strip(int width, int offset, order_t order, int first_column = -1, bit fill = 0);
     int index;
     int start;
     int position;
     int column_list[$];
     int group_list[$];
     int swap;
+    int fill_steps;
+    int pairs;
     action_t action;
     beat_t beat;
     logic [STEP_BITS-1:0] lower;
     logic [STEP_BITS-1:0] upper;
 
     index = strips.size();
-    strips.push_back('{width: width, offset: offset, beats: BLOCKS * GROUPS * ((width + 1) / 2), taken: 0, last_cycle: -1});
+    strips.push_back('{width: width, offset: offset, beats: BLOCKS * GROUPS * ((width + 1) / 2), taken: 0, last_cycle: -1,
+                      last_offered: -1, first_cycle: -1});
 
     // step order
     case (order)
@@ -243,29 +254,33 @@ module cvb_writer_tb;
       position -= random_range(0, 4);
     actions.insert(position, action);
 
+    // a pass of the top starts with D - 1 fill steps, which give no word
+    fill_steps = fill ? DISPARITIES - 1 : 0;
     foreach (column_list[k]) begin
+      if (k == 0 || group_list[k] != group_list[k - 1])
+        for (int j = 0; j < fill_steps; j++)
+          actions.push_back('{kind: ACTION_FILL, strip: index, column: 0, group: 0, last: 1'b0});
       step_words[word_key(index, column_list[k], group_list[k])] = random_step_data();
       actions.push_back('{kind: ACTION_STEP, strip: index, column: column_list[k], group: group_list[k],
                           last: k == column_list.size() - 1});
     end
 
     // beats in the order block, group, column pair
-    for (int b = 0; b < BLOCKS; b++)
-      for (int g = 0; g < GROUPS; g++)
-        for (int p = 0; p < (width + 1) / 2; p++) begin
-          lower = step_words[word_key(index, 2 * p, g)];
-          upper = (2 * p + 1 < width) ? step_words[word_key(index, 2 * p + 1, g)] : '0;
-          beat.data = {upper[128 * b +: 128], lower[128 * b +: 128]};
-          beat.first = b == 0 && g == 0 && p == 0;
-          beat.last = b == BLOCKS - 1 && g == GROUPS - 1 && p == (width + 1) / 2 - 1;
-          beat.width = width;
-          beat.offset = offset;
-          beat.strip = index;
-          beat.block = b;
-          beat.group = g;
-          beat.pair = p;
-          expected.push_back(beat);
-        end
+    pairs = (width + 1) / 2;
+    for (int n = 0; n < strips[index].beats; n++) begin
+      beat.block = n / (GROUPS * pairs);
+      beat.group = n / pairs % GROUPS;
+      beat.pair = n % pairs;
+      lower = step_words[word_key(index, 2 * beat.pair, beat.group)];
+      upper = (2 * beat.pair + 1 < width) ? step_words[word_key(index, 2 * beat.pair + 1, beat.group)] : '0;
+      beat.data = {upper[128 * beat.block +: 128], lower[128 * beat.block +: 128]};
+      beat.first = n == 0;
+      beat.last = n == strips[index].beats - 1;
+      beat.width = width;
+      beat.offset = offset;
+      beat.strip = index;
+      expected.push_back(beat);
+    end
   endtask
 
   function automatic order_t random_order();
@@ -294,6 +309,7 @@ module cvb_writer_tb;
   int ready_burst_percent = 0;
   int ready_burst_length = 0;
   bit released = 0;
+  bit steady = 0;
   logic reset_next = 1'b0;
 
   // histories, index 1 for the previous cycle and 2 for the one before
@@ -367,6 +383,13 @@ module cvb_writer_tb;
                      want.strip, want.block, want.group, want.pair, cost_first, cost_last, cost_width, cost_offset,
                      want.first, want.last, want.width, want.offset));
 
+    if (want.first) begin
+      strips[want.strip].first_cycle = cycle;
+      if (steady && cycle - strips[want.strip].last_offered != LAST_WORD_TO_BEAT)
+        fail($sformatf("first beat of strip %0d %0d cycles after its last word, expected %0d", want.strip,
+                       cycle - strips[want.strip].last_offered, LAST_WORD_TO_BEAT));
+    end
+
     // a half is read before its last beat leaves, so stall must have fallen by now
     strips[want.strip].taken++;
     if (want.last) begin
@@ -420,11 +443,17 @@ module cvb_writer_tb;
     // word registers load in unheld cycles, steps two unheld cycles apart, and are offered one cycle later
     if (stall_2 !== 1'b1)
       since_load++;
-    if (tile_ready && stall_2 !== 1'b1 && since_load >= 2 && actions.size() > 0 && actions[0].kind == ACTION_STEP
-        && !chance(gap_percent)) begin
+    if (tile_ready && stall_2 !== 1'b1 && since_load >= 2 && actions.size() > 0 && actions[0].kind == ACTION_FILL) begin
+      void'(actions.pop_front());
+      since_load = 0;
+    end
+    else if (tile_ready && stall_2 !== 1'b1 && since_load >= 2 && actions.size() > 0 && actions[0].kind == ACTION_STEP
+             && !chance(gap_percent)) begin
       action = actions.pop_front();
       since_load = 0;
       offered_now = action.strip;
+      if (action.last)
+        strips[action.strip].last_offered = cycle;
       word_valid = '1;
       word_data = step_words[word_key(action.strip, action.column, action.group)];
       for (int tile = 0; tile < TILES; tile++) begin
@@ -464,6 +493,8 @@ module cvb_writer_tb;
     owner = offered_2 >= 2 ? offered_2 - 2 : -1;
     if (stall === 1'b1 && stall_1 !== 1'b1) begin
       stall_rises++;
+      if (steady)
+        fail("stall rose with the reader free and cost_ready high");
       if (offered_2 < 0)
         fail("stall rose with no word entering a queue in the cycle before");
       else if (owner < 0)
@@ -515,8 +546,11 @@ module cvb_writer_tb;
     offered_1 = offered_now;
   endtask
 
-  task automatic step();
-    @(negedge clk);
+  // The cycle's work runs in one process that the tests wait on, because the
+  // compiler copies a task with a wait into every caller.
+  event cycle_done;
+
+  always @(negedge clk) begin
     cycle++;
     drive_ports();
     check_ports();
@@ -524,6 +558,11 @@ module cvb_writer_tb;
       fail($sformatf("watchdog: %0d steps and %0d beats outstanding", actions.size(), expected.size()));
       finish_bench();
     end
+    -> cycle_done;
+  end
+
+  task automatic step();
+    @(cycle_done);
   endtask
 
   task automatic run_stream(int budget);
@@ -592,6 +631,22 @@ module cvb_writer_tb;
     gap_percent = 10;
     ready_percent = 85;
     run_stream(stream_budget());
+  endtask
+
+  // full strips at the top's own rate, fill steps included, for a steady power figure
+  task automatic test_workload();
+    new_stream();
+    for (int k = 0; k < 6; k++)
+      add_strip(WIDTH_MAX, k == 5 ? OFFSET_MAX : random_range(0, OFFSET_MAX), ORDER_TOP, -1, 1);
+    steady = 1;
+    run_stream(stream_budget() + strips.size() * STRIP_CYCLES);
+    steady = 0;
+
+    for (int k = 1; k < strips.size(); k++)
+      if (strips[k].first_cycle - strips[k - 1].first_cycle != STRIP_CYCLES)
+        fail($sformatf("strip %0d began %0d cycles after strip %0d, expected %0d", k,
+                       strips[k].first_cycle - strips[k - 1].first_cycle, k - 1, STRIP_CYCLES));
+    $display("FIGURE strip_cycles %0d", strips[4].first_cycle - strips[3].first_cycle);
   endtask
 
   // a slow reader fills both halves, so the first steps of nearly every strip meet a full half
@@ -701,6 +756,7 @@ module cvb_writer_tb;
       step();
 
     case (test)
+      "workload": test_workload();
       "stream": test_stream();
       "queues": test_queues();
       "release": test_release();
