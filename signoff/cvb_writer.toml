@@ -85,12 +85,13 @@ names = ["word1_valid", "word1_column", "word1_group", "word1_strip", "word1_las
          "word3_valid", "word3_column", "word3_group", "word3_strip", "word3_last"]
 reason = "tiles 1 to 3 repeat the valid and tags of tile 0, so the writer reads tile 0's alone and only the bench's assertions read the others"
 
-# the writer alone at its own ports, with steps the top never sends, such as two in a row for one bank
+# the whole design around the writer, with the steps and configuration that the top really sends
 [[extra_bench]]
-top = "cvb_writer_tb"
-files = ["rtl/cvb_pkg.sv", "rtl/cvb_clock_gate.sv", "rtl/cvb_reset_stage.sv", "rtl/cvb_sram_cost.sv",
-         "rtl/cvb_writer_input.sv", "rtl/cvb_writer_bank.sv", "rtl/cvb_writer_control.sv",
-         "rtl/cvb_writer_reader.sv", "rtl/cvb_writer_output.sv", "rtl/cvb_writer.sv",
-         "models/fakeram_256x128.sv", "tb/cvb_writer_tb.sv"]
-plusargs = ["+test=stream +seed=1", "+test=queues +seed=1", "+test=queues +seed=2",
-            "+test=release +seed=1", "+test=resets +seed=1"]
+top = "cvb_tb"
+files = ["rtl/cvb_tile_unit.sv", "rtl/cvb_tile.sv", "rtl/cvb_sram_line.sv", "rtl/cvb_line_memory.sv",
+         "rtl/cvb_parser.sv", "rtl/cvb_sequencer.sv", "rtl/cvb_launch.sv", "rtl/cvb.sv",
+         "tb/cvb_model_pkg.sv", "tb/cvb_tb.sv"]
+plusargs = ["+test=workload +seed=1", "+test=backpressure +seed=1", "+test=reset +seed=1",
+            "+test=stall_reset +seed=1", "+test=config +seed=1", "+test=offset +seed=1",
+            "+test=narrow +seed=1", "+test=slow_reader +seed=1", "+test=malformed +seed=1",
+            "+test=odd +seed=1", "+test=random +seed=1", "+test=resets +seed=1"]
