@@ -1,18 +1,18 @@
 name,figure,value
 cvb,bench_latency_cycles,14
 cvb,bench_strip_cycles,2032
-cvb,cell_area_um2,1652.38
+cvb,cell_area_um2,1713.59
 cvb,core_area_um2,100320
 cvb,die_area_um2,101063
 cvb,excepted_endpoints,96
 cvb,exceptions,4
-cvb,hold_slack_ns,0.014923
+cvb,hold_slack_ns,0.014524
 cvb,period_ns,0.889
-cvb,power_mw,182.188
-cvb,setup_slack_ns,0.042154
+cvb,power_mw,182.653
+cvb,setup_slack_ns,0.054024
 cvb,synth_cells,4919
 cvb,timed_endpoints,11488
-cvb,wire_length_um,167118
+cvb,wire_length_um,167342
 cvb_tile,bench_latency_cycles,14
 cvb_tile,bench_strip_cycles,2032
 cvb_tile,cell_area_um2,3225.62
@@ -27,7 +27,6 @@ cvb_tile,setup_slack_ns,0.041106
 cvb_tile,synth_cells,19920
 cvb_tile,timed_endpoints,12352
 cvb_tile,wire_length_um,97604.4
-cvb_writer,bench_latency_cycles,14
 cvb_writer,bench_strip_cycles,2032
 cvb_writer,cell_area_um2,3408.53
 cvb_writer,core_area_um2,50209.4
@@ -36,7 +35,7 @@ cvb_writer,excepted_endpoints,16
 cvb_writer,exceptions,3
 cvb_writer,hold_slack_ns,0.015102
 cvb_writer,period_ns,0.889
-cvb_writer,power_mw,106.807
+cvb_writer,power_mw,111.411
 cvb_writer,setup_slack_ns,0.045713
 cvb_writer,synth_cells,13210
 cvb_writer,timed_endpoints,22242
