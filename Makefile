@@ -83,9 +83,11 @@ signoff:
 	$(MAKE) signoff-cvb
 	$(MAKE) checks check-cases
 
+# The flow's own makefile is not safe under parallel jobs, so each layout
+# runs its stages one at a time.
 $(PARTITIONS:%=layout-%): layout-%:
-	$(MAKE) place-$*
-	$(MAKE) final-$*
-	$(MAKE) views-$*
+	$(MAKE) -j1 place-$*
+	$(MAKE) -j1 final-$*
+	$(MAKE) -j1 views-$*
 
 include scripts/handoff.mk
