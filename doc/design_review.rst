@@ -1,15 +1,15 @@
 Bowerbird-CVB design review
 ===========================
 
-The plan was reviewed against the requirements before design work began.
-Each row below is a fault that was shown with a concrete case, the fix taken
-into the specification, and the test or run that covers it. Rows D1 to D2
-come from a second reading of the plan, rows S1 to S2 were found while the
-specification was written, and rows L1 to L2 were found in layout runs and
-change the floorplan. A row's status names the commit at which the
-covering run last showed the outcome. Bench runs are those of the sign-off
-testbench (``tb/cvb_tb.sv``), run by ``signoff run signoff/cvb.toml --only
-bench``.
+Rows R1 to R12 are faults of the plan that were found against the
+requirements before design work began, and rows D1 and D2 were found in a
+second reading of the plan. Rows S1 and S2 were found while the
+specification was written, and rows L1 and L2 in layout runs, where they
+changed the floorplan. Every fault was shown with a concrete case. A row
+gives the fix taken into the specification and the test or run that checks
+it, and its status names the commit at which that run last showed the
+outcome. Bench runs are those of the sign-off testbench (``tb/cvb_tb.sv``),
+run by ``signoff run signoff/cvb.toml --only bench``.
 
 Findings
 --------
@@ -22,7 +22,7 @@ Findings
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by
      - Status
    * - R1
      - A configuration packet parsed while the previous strip runs is applied
@@ -69,8 +69,9 @@ Findings
      - A narrow strip reads and writes one single-port line SRAM in the same
        cycle.
      - medium
-     - Reads only in the first cycle of a step that is not held, writes only
-       in a cycle without a read of that SRAM. An RTL assertion checks it.
+     - An SRAM is read only in the first cycle of a step that is not held,
+       and written only in a cycle without a read of that SRAM. An RTL
+       assertion checks it.
      - bench run ``narrow`` with the RTL assertion
      - passes, ``08847b3``
    * - R6
@@ -86,17 +87,21 @@ Findings
      - The top's 1.5% share of IR drop cannot close over the line SRAMs, and
        the top grid never reached their M4 supply pins.
      - high
-     - 2.0% to the top and 0.5% to each partition. Bumps 50 um apart per rail
-       as the top's sources, and an M5 to M7 grid over the line SRAMs.
+     - The drop is shared as 2.0% to the top and 0.5% to each partition.
+       Bumps 50 um apart on each rail are the top's sources, and an M5 to M7
+       grid lies over the line SRAMs.
      - sign-off ``ir`` at every level
-     - passes at every level: top 1.77% VDD, 1.84% VSS, tile 0.288%, writer 0.321%, ``0b2e555``
+     - passes at every level, with top 1.77% VDD and 1.84% VSS, tile
+       0.288% and writer 0.321%, ``0b2e555``
    * - R8
      - The clock pin and half the scan outputs sat on the south edge under
        the writer, where the top has no rows.
      - medium
      - Every south port lies under the west region and the tile column.
      - project floorplan check (pin sides)
-     - passes: every top pin on its edge (``make check-figures``), every partition pin on its side (``make check-floorplan``), ``0b2e555``
+     - passes, with every top pin on its edge (``make check-figures``) and
+       every partition pin on its side (``make check-floorplan``),
+       ``0b2e555``
    * - R9
      - Port budgets from the floorplan miss the OCV on the clock path that the
        two levels do not share, about 30 ps against a window of 25 ps.
@@ -104,7 +109,9 @@ Findings
      - Budgets come from the top's timing after its clock tree, with one trunk
        to the tile column.
      - project budget correlation on the flat routed design
-     - missed: 2 of 2,088 port checks over 25 ps (``u_tile0/left_step`` by 103 ps, ``u_tile2/right_in[18]`` by 52 ps), against 1,458 before the budgets were derived, ``0b2e555``
+     - missed at 2 of 2,088 port checks over 25 ps (``u_tile0/left_step``
+       by 103 ps, ``u_tile2/right_in[18]`` by 52 ps), against 1,458 before
+       the budgets were derived, ``0b2e555``
    * - R10
      - Port registers behind step clock gates spread the clock arrival beyond
        the 44 ps window of the port registers.
@@ -113,7 +120,8 @@ Findings
        gate. The writer's output is registered at the east edge and
        ``cost_ready`` reaches only register enables.
      - sign-off ``clocks`` at every level
-     - passes at every level: port register skew tile 14.8 ps, writer 9.9 ps, top 38.5 ps, ``0b2e555``
+     - passes at every level, with port register skew of 14.8 ps in the
+       tile, 9.9 ps in the writer and 38.5 ps in the top, ``0b2e555``
    * - R11
      - Disparity-major at single-disparity granularity needs 32 word reads a
        beat or a transpose store larger than the cost memory.
@@ -172,8 +180,8 @@ Findings
    * - L1
      - The cost SRAM's read pins fill its lower 37 um. In the writer's south
        row they face the die's south edge, 50 um from the reader in the
-       channel between the rows, and the read data of four pairs crowded the
-       third pair's channel: 1,007 tracks of global-route overflow.
+       channel between the rows, and the read data of four pairs congested the
+       third pair's channel, with 1,007 tracks of global-route overflow.
      - medium
      - The south row is mirrored about the x axis (R180 west, MX east), so
        the read pins of both rows face the middle channel. The backs of

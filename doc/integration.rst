@@ -52,8 +52,8 @@ south   M5     ``scan_out[15:0]``    out  x 172.764 to 216.972
 Positions are pin centres from the routed DEF of the top's run 6. Bus pins
 stand on the routing tracks, 0.528 or 0.576 um apart on the east edge, 0.704
 or 0.768 um on the west edge and about 5.3 and 2.9 um apart for
-``scan_in`` and ``scan_out``. ``build/handoff/pins.tsv`` (``make handoff``, written by
-``scripts/handoff_pins.py``) lists every port of every level with its
+``scan_in`` and ``scan_out``. ``build/handoff/pins.tsv`` (``make handoff``,
+written by ``scripts/handoff_pins.py``) lists every port of every level with its
 layer, edge and position, and for each partition port the top net and the
 partition pin or top port that it meets. ``pins_summary.tsv`` beside it
 groups the ports by bus.
@@ -81,7 +81,7 @@ FF       244.6            216.2, 256.6, 305.3                    hand-off, flat
 The port budgets count from the mean clock arrival at the top's registers,
 which sign-off also reports (446.7 ps at SS, 244.6 ps at FF). The NPU's
 tree must therefore balance the ``clk`` pin as a sink whose insertion delay
-is that mean: the registers of the extractor and the aggregation engine
+is that mean. The registers of the extractor and the aggregation engine
 that meet the block's ports are to be clocked 446.7 ps after the pin at SS
 and 244.6 ps after it at FF. Any skew from that aim is taken from the
 budgets below. The block's own port registers lie within 38.5 ps of the
@@ -108,7 +108,7 @@ in
 
 ``build/handoff/budgets.tsv`` gives these and every partition budget with
 the derivation in its constraints. The flat timing across the levels meets
-every path: setup +32.9 ps at SS and hold +12.1 ps at FF in function mode,
+every path, with setup +32.9 ps at SS and hold +12.1 ps at FF in function mode,
 setup +4,301.2 ps and hold +12.1 ps in shift mode, with no slew or
 capacitance violation (``make check-flat-timing`` at ``0b2e555`` and the
 hand-off's limits report).
@@ -121,7 +121,7 @@ one cycle. It is registered once in the top and twice more on the way to
 each partition. When ``rst_n`` is sampled low in cycle ``c``, the top's
 registers take their reset values at the end of ``c+1`` and every partition
 register at the end of ``c+3``, so the whole block is reset from cycle
-``c+4``. No transfer is accepted in reset: ``feat_ready`` is low from
+``c+4``. No transfer is accepted in reset. ``feat_ready`` is low from
 ``c+1`` and ``cost_valid`` from ``c+3`` until the reset ends, and
 ``feat_ready`` rises within 8 cycles after ``rst_n`` is sampled high again.
 The configuration returns to its reset values, so a configuration packet
@@ -277,7 +277,7 @@ Open items
 - The budget correlation misses at 2 of 2,088 partition port checks
   (``u_tile0/left_step`` and ``u_tile2/right_in[18]``), which are more
   optimistic than flat timing by more than 25 ps. Flat timing is met.
-- Flat timing was run at SS and FF only. Typical is covered by each level's
-  sign-off.
+- Flat timing was run at SS and FF only. Each level's sign-off
+  times the typical corner.
 - The hand-off constraints hold this layout's clock arrivals. A new layout
   needs a new hand-off.

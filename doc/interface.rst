@@ -1,16 +1,11 @@
 Bowerbird-CVB interface
 =======================
 
-This manual gives what is seen at the ports of every level of Bowerbird-CVB,
-the input packet format, the output byte order and the outcome wherever two
-requests meet on one resource. It is complete enough to build a testbench from.
-The function behind it is described in the specification (Bowerbird-CVB
-specification).
-
-All ports are synchronous to the rising edge of ``clk``. ``rst_n`` is active
-low and synchronous. Widths below use ``UNITS`` (disparity units per tile,
-16 in this design), ``D = 4 * UNITS`` (disparities) and ``B = UNITS / 4``
-(16-disparity words per step).
+All ports of every level of Bowerbird-CVB are synchronous to the rising
+edge of ``clk``. ``rst_n`` is active low and synchronous. Widths below use
+``UNITS`` (disparity units per tile, 16 in this design), ``D = 4 * UNITS``
+(disparities) and ``B = UNITS / 4`` (16-disparity words per step). The
+function behind the ports is described in the Bowerbird-CVB specification.
 
 Top level ``cvb``
 -----------------
@@ -35,7 +30,7 @@ Port                      Dir    Edge      Meaning
 ``cost_offset[7:0]``      out    east      disparity offset of the strip
 ========================= ====== ========= ===========================================
 
-Both streams follow the usual valid/ready rules: a beat moves in a cycle in
+Both streams follow the usual valid/ready rules. A beat moves in a cycle in
 which valid and ready are both high, and a source that raises valid keeps the
 beat unchanged until it moves. ``cost_valid`` and the ``cost_*`` outputs are
 driven from registers at the east edge, and ``cost_ready`` reaches only the
@@ -62,8 +57,8 @@ Other header bits are ignored. The outcome of each header value is:
 Header               Outcome
 ==================== ===========================================================
 type 1, length 0     no change
-type 1, length >= 1  the first payload beat replaces the pending configuration;
-                     further beats are consumed and dropped
+type 1, length >= 1  the first payload beat replaces the pending configuration,
+                     and further beats are consumed and dropped
 type 2               the payload loads the next left buffer half as one strip
 type 3               the payload is appended to the right pixel ring
 any other type       the payload is consumed and dropped
@@ -95,7 +90,7 @@ UNITS       12     16     20
 ``O_MAX``   209    193    177
 =========== ====== ====== ======
 
-Pixel beats: a pixel is 32 signed 8-bit channels in four beats. Beat ``j``
+Pixel beats. A pixel is 32 signed 8-bit channels in four beats. Beat ``j``
 (0 to 3) carries channels ``8j`` to ``8j+7``, channel ``8j+i`` in bits
 ``8i+7:8i``. Channel group ``g`` is channels ``4g`` to ``4g+3``.
 
@@ -105,7 +100,7 @@ pixels ``0`` to ``W-1`` of the payload become the strip's pixels. Pixels from
 ``W`` on are consumed and dropped, and when ``N < W`` the missing pixels read
 as zero. The strip's first column ``xs`` is 0 when ``row_start`` is set and
 otherwise the previous strip's ``xs`` plus that strip's width. A reset also starts
-a row: until the first left header with ``row_start``, column 0 is the first
+a row. Until the first left header with ``row_start``, column 0 is the first
 right pixel after the reset, and the first strip's ``xs`` is 0. The
 ``row_start`` bit of other packet types is ignored. A left packet is complete
 at its last payload beat.
@@ -187,16 +182,16 @@ configuration to the reset values above, and clears the output stream.
 ==================================== =========================================
 Cycle                                Port behaviour
 ==================================== =========================================
-``c`` (first cycle with ``rst_n``    an input beat offered may be accepted; it
-low)                                 is dropped with the rest
+``c`` (first cycle with ``rst_n``    an input beat offered may be accepted,
+low)                                 and it is dropped with the rest
 ``c+1`` until the reset ends         ``feat_ready`` is low
-``c+1``, ``c+2``                     an output beat may still move; the strip
-                                     it belongs to is cut short
+``c+1``, ``c+2``                     an output beat may still move, and the
+                                     strip that it belongs to is cut short
 ``c+3`` until the reset ends         ``cost_valid`` is low
 ``rst_n`` high again                 ``feat_ready`` stays low until every level
                                      is out of reset, and rises within 8
                                      cycles after ``rst_n`` is first sampled
-                                     high; ``cost_valid`` stays low until a
+                                     high. ``cost_valid`` stays low until a
                                      strip loaded after the reset is finished
 ==================================== =========================================
 
@@ -210,8 +205,8 @@ Scan
 shifts through chain ``i`` to ``scan_out[i]``. The chains thread the top's own
 flip-flops, then those of ``u_tile0`` to ``u_tile3`` in order, then
 ``u_writer``. In function mode ``scan_en`` is low and ``scan_out`` carries no
-meaning. The RTL drives ``scan_out`` low; the chains are stitched in the
-layout.
+meaning. The RTL drives ``scan_out`` low, and the chains are stitched in
+the layout.
 
 Correlation tile ``cvb_tile``
 -----------------------------
@@ -259,9 +254,8 @@ rounded and saturated cost at ``n+7``, and the word register loads at the end
 of ``n+8``. ``word_valid`` is high in cycle ``n+9``. ``right_out`` is unit
 ``UNITS-1``'s right register and feeds ``right_in`` of the next tile, so
 global unit ``d = UNITS * k + u`` of tile ``k`` holds the right slice that
-entered tile 0 ``d`` steps earlier. Steps are at least 2 cycles apart. Fill
-steps carry ``left_valid = 0`` and still shift the right chain. They give no
-word.
+entered tile 0 ``d`` steps earlier. Fill steps carry ``left_valid = 0``
+and still shift the right chain. They give no word.
 
 Steps are at least two cycles apart, counting only cycles that are not held,
 and an RTL assertion in the tile checks it.
@@ -326,38 +320,38 @@ Requests that meet on one resource
 =============================================== ================================================
 Case                                            Outcome
 =============================================== ================================================
-Two words of one step for one bank              Cannot happen: the ``B`` words of a step go to
+Two words of one step for one bank              Cannot happen. The ``B`` words of a step go to
                                                 ``B`` different banks (bank map in the
                                                 specification).
-Words of consecutive steps for one bank         The bank's queue takes both; a bank writes one
-                                                word a cycle.
+Words of consecutive steps for one bank         The bank's queue takes both, and a bank writes
+                                                one word a cycle.
 A word for a bank whose cost half is full       The word waits in the queue, ``stall`` rises in
                                                 the next cycle, every stage ahead of the queues
                                                 holds two cycles after that, and at most two
                                                 words wait in any queue. Nothing is lost.
 A queue full                                    Cannot happen (two entries, derivation in the
                                                 specification).
-Read and write of one cost SRAM in a cycle      Cannot happen: the writer writes only the half
+Read and write of one cost SRAM in a cycle      Cannot happen. The writer writes only the half
                                                 that is not full and the reader reads only the
                                                 half that is full.
-Configuration packet at any time                Accepted; it replaces the pending configuration,
+Configuration packet at any time                Accepted. It replaces the pending configuration,
                                                 which takes effect at the next left header.
-                                                Several packets before one left header: the last
-                                                one counts.
+                                                When several packets precede one left header,
+                                                the last one counts.
 Left header while both left halves are in use   Held by ``feat_ready`` until the running strip's
                                                 last line read.
 Right pixel whose slot a live strip still needs Held by ``feat_ready`` until no live strip needs
                                                 the slot.
-Read and write of one line SRAM in a cycle      Cannot happen: reads are issued only in the
+Read and write of one line SRAM in a cycle      Cannot happen. Reads are issued only in the
                                                 first cycle of a step that is not held, and
                                                 writes only in cycles with no read of that SRAM.
                                                 An assertion in the RTL checks it.
 Reset in mid-transfer                           See Reset above.
-Configuration set written while a word of its   Cannot happen: a set is written in the first
+Configuration set written while a word of its   Cannot happen. A set is written in the first
 previous strip is in a tile                     step of its strip, at least ``D - 1`` steps
                                                 after the previous strip of the same parity
                                                 has left the tiles.
-Writer's record replaced while its half is      Cannot happen: the record is copied when the
+Writer's record replaced while its half is      Cannot happen. The record is copied when the
 being read                                      next strip of that half is complete, which needs
                                                 the half to be free.
 =============================================== ================================================

@@ -10,8 +10,7 @@ disparity-major, on a 256-bit valid/ready stream at the east edge. It runs on
 one clock of 1.125 GHz (889 ps) in ASAP7.
 
 The ports, the packet format and the output byte order are given in the
-Bowerbird-CVB interface manual. This document gives the function, the
-pipeline, the memories and the physical design.
+Bowerbird-CVB interface manual.
 
 Levels and names
 ----------------
@@ -171,8 +170,8 @@ Cost memory
 
 The writer concatenates the four tile words of a step into ``D`` costs and
 cuts them into ``B`` words of 16 costs, word ``b`` holding disparities
-``16b`` to ``16b + 15``. At ``UNITS = 16`` each word is one tile's word; at 12
-and 20 a word spans two tiles.
+``16b`` to ``16b + 15``. At ``UNITS = 16`` each word is one tile's word, and at
+12 and 20 a word spans two tiles.
 
 Each of the eight banks holds two ``fakeram_256x128`` SRAMs, one for each
 cost half. A word of strip column ``i``, group ``g`` and block ``b`` goes to
@@ -225,8 +224,8 @@ of cycle ``t``. ``stall`` is high in ``t+1``, the edge registers in ``t+2``,
 and from ``t+2`` nothing ahead of the queues moves. The tiles' word registers
 loaded once more, at the end of ``t``, with the next step's words, which reach
 the queues at the end of ``t+2``. Nothing else is in flight. A bank takes at
-most one word of a step, so a queue holds at most two words: one from each
-of two consecutive steps, which happens at ``UNITS = 20`` only. Two entries
+most one word of a step, so a queue holds at most two words, one from each
+of two consecutive steps, and that happens at ``UNITS = 20`` only. Two entries
 per bank are therefore enough at every ``UNITS`` value, and no word is lost.
 The line reads and all four tiles stop within two cycles of ``stall``, and in
 the same cycle, so the right chain and the left broadcast keep their
@@ -259,8 +258,8 @@ Cycle   Register loaded at the end of the cycle      Where
 
 The left line read to the bank write takes 14 cycles, two under the limit of
 16. The four left launch registers are equal in depth, so every tile sees the
-left slice in the same cycle. Every register path is single-cycle, also where
-a register loads once per step, so there is no multicycle path.
+left slice in the same cycle. Every register path is single-cycle, even where
+a register loads once per step, and there is no multicycle path.
 
 Reset
 ~~~~~
@@ -332,8 +331,8 @@ Level           Cells,        Cell area   Target     Core (um)             Die (
 
 The four tiles, the writer and the top synthesize to 97,152 cells, and the
 routed levels hold 126,550 placed cells with scan, clock trees and repair
-(runs/ gives the figures of each level). The tile is larger than the plan's
-104 x 40 um, because scan flip-flops are a sixth of its cells, and so the
+(the run records in ``runs/`` give the figures of each level). The tile is
+larger than the plan's 104 x 40 um, because scan flip-flops are a sixth of its cells, and so the
 die is 2.27:1 rather than 2:1.
 
 Floorplan
