@@ -51,12 +51,12 @@ south   M5     ``scan_out[15:0]``    out  x 172.764 to 216.972
 
 Positions are pin centres from the routed DEF of the top's run 6. Bus pins
 stand on the routing tracks, 0.528 or 0.576 um apart on the east edge, 0.704
-or 0.768 um on the west edge and about 5.3 and 2.9 um apart for
-``scan_in`` and ``scan_out``. ``build/handoff/pins.tsv`` (``make handoff``,
-written by ``scripts/handoff_pins.py``) lists every port of every level with its
-layer, edge and position, and for each partition port the top net and the
-partition pin or top port that it meets. ``pins_summary.tsv`` beside it
-groups the ports by bus.
+or 0.768 um on the west edge and about 5.3 and 2.9 um apart for ``scan_in``
+and ``scan_out``. ``build/handoff/pins.tsv`` (``make handoff``, written by
+``scripts/handoff_pins.py``) lists every port of every level with its layer,
+edge and position, and for each partition port the top net and the partition
+pin or top port that it meets. ``pins_summary.tsv`` beside it groups the
+ports by bus.
 
 Clock
 -----
@@ -108,8 +108,8 @@ in
 
 ``build/handoff/budgets.tsv`` gives these and every partition budget with
 the derivation in its constraints. The flat timing across the levels meets
-every path, with setup +32.9 ps at SS and hold +12.1 ps at FF in function mode,
-setup +4,301.2 ps and hold +12.1 ps in shift mode, with no slew or
+every path, with setup +32.9 ps at SS and hold +12.1 ps at FF in function
+mode, setup +4,301.2 ps and hold +12.1 ps in shift mode, with no slew or
 capacitance violation (``make check-flat-timing`` at ``0b2e555`` and the
 hand-off's limits report).
 

@@ -1,12 +1,13 @@
 Budget correlation
 ==================
 
-The specification allows a partition port's budgeted slack to be no more
-optimistic than its flat extracted slack by over 25 ps. ``make
-check-budgets`` times every partition at its own ports with its budgets
-(``scripts/partition_ports.tcl``) and compares each port with the flat
-timing of the routed design (``scripts/flat_timing.tcl``), setup at the slow
-corner and hold at the fast one.
+The Bowerbird-CVB specification (section "Timing budgets") allows a
+partition port's budgeted slack to be no more optimistic than its flat
+extracted slack by over 25 ps. ``make check-budgets`` times every partition
+at its own ports with its budgets (``scripts/partition_ports.tcl``) and
+compares each port with the flat timing of the routed design
+(``scripts/flat_timing.tcl``), setup at the slow corner and hold at the fast
+one.
 
 Cause
 -----
@@ -69,7 +70,7 @@ Results
 -------
 
 Worst optimism of each port group (budgeted minus flat slack, largest over
-the instances; a negative figure is a pessimistic budget):
+the instances, where a negative figure is a pessimistic budget):
 
 ================= ========================== ==========================
 Port group        ``0b2e555``                after the fix
@@ -95,13 +96,13 @@ runs. The release run repeats the check on every level's sign-off
 extraction (``runs/make-signoff.rst``).
 
 The worst port is now ``config_set`` of ``u_tile0``, 9.1 ps optimistic,
-which the top's paths to the configuration pins decide; its budget was not
+which the top's paths to the configuration pins decide. Its budget was not
 changed.
 
 Not done
 --------
 
-The top's own repair is not held to the budgets: its timing of the paths
+The top's own repair is not held to the budgets. Its timing of the paths
 into a partition pin still counts the partition's real delay from its view,
 not the budget. The launch placement removes the path that moved most from
 one top layout to the next, and the margins of 40 ps cover the rest that

@@ -13,7 +13,8 @@ scan enable step.
 Inputs of this run
 ------------------
 
-The shared build folder was being rebuilt while the hand-off was written.
+The project's build folder was being rebuilt by later runs while the
+hand-off was written.
 The flow results of the tile and the writer were replaced by new layouts,
 the top was being routed again, and the writer's sign-off folder was
 emptied for a new run. ``make handoff`` on that folder stops at its first
@@ -35,8 +36,8 @@ the same flat inputs, after the writer's sign-off folder had been emptied.
 What it made
 ------------
 
-76 files, 562 MB, each with its sha256 in ``manifest.sha256``, which
-``sha256sum -c`` verifies.
+The hand-off holds 76 files, 562 MB, each with its sha256 in
+``manifest.sha256``, which ``sha256sum -c`` verifies.
 
 =================================== ==========================================================
 File                                Content
@@ -65,18 +66,19 @@ Constraints
 -----------
 
 The committed SDC counts every port delay from the clock arrival at a
-reference register, which it finds with ``at_mean_arrival`` from the
-sign-off helper. ``write_sdc`` keeps such a delay as ``-reference_pin``,
-which needs the helper's choice of register and the layout's clock tree.
-The hand-off's SDC is written by the timer from the routed layout, the
-sign-off SPEF of the corner and the committed SDC of the mode, and each
-reference is turned into a number: the late arrival at the reference
-register for input max and output min delays, the early one for input min
-and output max delays. For an output the timer also credits the clock path
-that the reference register shares with the launching register (up to
-12.55 ps on the tile's outputs at the slow corner), which an ideal clock does
-not give, so the credit of the worst path through each port is folded into
-its delay. The file sources nothing and carries no reference pin.
+reference register, which it finds with ``at_mean_arrival``, an SDC
+procedure that sign-off provides. ``write_sdc`` keeps such a delay as
+``-reference_pin``, which needs that procedure's choice of register and the
+layout's clock tree. The hand-off's SDC is written by the timer from the
+routed layout, the sign-off SPEF of the corner and the committed SDC of the
+mode, and each reference is turned into a number: the late arrival at the
+reference register for input max and output min delays, the early one for
+input min and output max delays. For an output the timer also credits the
+clock path that the reference register shares with the launching register
+(up to 12.55 ps on the tile's outputs at the slow corner), which an ideal
+clock does not give, so the credit of the worst path through each port is
+folded into its delay. The file sources nothing and carries no reference
+pin.
 
 Each written file is read back in a fresh session, and every port's worst
 setup and hold slack and the worst slack of the level must come within
@@ -129,8 +131,8 @@ Check                           Bad input                                  Refus
 SDC read-back                   ``handoff_sdc_budget.sed``, the tile's     ``stall setup is 88.55 ps under the
                                 ``stall`` input delay raised to 900 ps     committed constraints and 16.02 ps from``
                                                                            the written file
-SDC read-back                   ``handoff_sdc_source.sed``, the helper     ``still uses source``
-                                sourced again
+SDC read-back                   ``handoff_sdc_source.sed``, the sign-off   ``still uses source``
+                                procedures sourced again
 top GDS merge                   ``handoff_top_unmerged.gds``, the top      ``places cvb_tile without its layout, so
                                 placing empty partition cells              the partitions' GDS was not merged``
 GDS against sign-off            the writer's GDS against                   ``is not the layout of
@@ -144,7 +146,7 @@ sign-off verdicts               ``figures_signoff``, reports without a     ``the
 Not included or not checked
 ---------------------------
 
-- The SRAMs are abstracts: their GDS cells are empty and their Liberty is
+- The SRAMs are abstracts. Their GDS cells are empty and their Liberty is
   typical only. Real memories must replace them.
 - The three SPEF files of a level are one extraction, since sign-off
   extracts once with the kit's one set of rules, so they are equal.
@@ -154,4 +156,4 @@ Not included or not checked
   hand-off. Flat timing is at the slow and fast corners only.
 - The written SDC holds numbers for this layout's clock tree. A new layout
   needs a new hand-off.
-- ``make signoff`` does not call ``make handoff``; it is run after it.
+- ``make handoff`` is run after ``make signoff``, which does not call it.

@@ -55,7 +55,7 @@ and 25 of the draw below):
 The bench now does each cycle's work in one process that the tests wait
 on, and builds a strip's expected beats in a single loop over the beats.
 With the work inside the step task and loops over block and group, the
-compiler copied the cycle into every test and unrolled the loops: the
+compiler copied the cycle into every test and unrolled the loops. The
 bench with the workload added grew to 40 MB of C++ and had not compiled
 after 15 minutes. It is now 3.5 MB and builds in about 40 seconds.
 
@@ -126,8 +126,8 @@ Survivors
 ---------
 
 Three facts of the writer at ``UNITS = 16`` decide the writer's cases.
-They follow from the specification (sections Cost memory and
-Back-pressure) and from the interface manual's rules for the writer's
+They follow from the specification (sections "Cost memory" and
+"Back-pressure") and from the interface manual's rules for the writer's
 ports, and so hold for every input that those rules allow.
 
 1. The four words of a step go to banks ``{i[0], b}``, so consecutive steps
@@ -170,7 +170,7 @@ tile        9, 29     unit 0's scaled register loads in      ``group_sum`` and t
                                                              tile's ports, which the tile's assertion
                                                              checks, so the reloaded value is the same
                                                              whenever the cost loads.
-tile        91        the same register also loads while     a held cycle changes neither ``group_sum``
+tile        91        the same register also loads while     A held cycle changes neither ``group_sum``
                       held                                   nor the scale
 tile        92        the word data and tag registers load   The difference shows only in ``word_data``
                       in every cycle                         and the tags while ``word_valid`` is low.
@@ -207,9 +207,9 @@ Not run
 -------
 
 The whole sign-off of the writer did not run with its new design bench,
-since this work had no layouts. Its gate-level check, power and record will
-now use the writer's bench: the power figure then comes from the new
+because no layouts were built at these commits. Its gate-level check, power and record
+will now use the writer's bench: the power figure then comes from the new
 workload in place of the top-level bench's, and the bench no longer prints
 the line-read latency (14 cycles) that the writer's rows of the sign-off
-record hold. The writer's record rows need renewing with ``--record`` at
-the next whole run. ``signoff run ... --release`` was not run at any level.
+record hold. The writer's record rows need renewing with ``--record`` at the
+next whole run. ``signoff run ... --release`` was not run at any level.

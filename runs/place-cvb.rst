@@ -21,9 +21,9 @@ driving cells. The flow ran at commit ``fd8db2a`` with four threads::
 The Makefile does not include ``flow/cvb/cvb.mk`` yet, hence the second
 ``-f``. The timing reports were then read again on the same database with
 the report script of this record's commit, which adds the fast corner and
-reads the project's SDC. Timing is read after detailed placement at the slow and fast corners,
-function mode, with ideal clocks and placement parasitics, before any timing
-repair.
+reads the project's SDC. Timing is read after detailed placement at the
+slow and fast corners, function mode, with ideal clocks and placement
+parasitics, before any timing repair.
 
 Floorplan
 ---------
@@ -36,7 +36,7 @@ Item                             Size
 ================================ =============================================
 Line SRAM                        33.25 x 46.8 um, two columns of three, 140.4 um
                                  high, in the middle of the core height
-Shared SRAM channel              18 um, 15.8 um of rows inside the row halos
+SRAM channel between columns     18 um, 15.8 um of rows inside the row halos
 Launch strip                     14 um, 11.8 um of rows
 West region                      98.58 um
 Tile                             121.878 x 47.25 um
@@ -222,16 +222,15 @@ Not done or unchecked
 ---------------------
 
 No timing repair or clock tree ran, so the slacks above are for the placed
-netlist with ideal clocks. The
-early sign-off run passed lock, placement (taps), exceptions, constrained and
-sdc with verdict SIGNOFF PARTIAL, but only from a copy of
-``signoff/cvb.toml`` with the typical views added. The committed
-configuration lists slow and fast views only, and fails those checks. IR
-drop, routing, the clock tree and the partitions' abstracts against routed
-databases were not run. The scan chains were not simulated. In function mode
-the last flop of three top chains drives a long wire to its lockup latch at
-``u_tile0``, and the data borrows up to 58.9 ps of the latch's open phase
-(``scan_lockup_1``). The pictures are
+netlist with ideal clocks. The early sign-off run passed lock, placement
+(taps), exceptions, constrained and sdc with verdict SIGNOFF PARTIAL, but
+only from a copy of ``signoff/cvb.toml`` with the typical views added. The
+committed configuration lists slow and fast views only, and fails those
+checks. IR drop, routing, the clock tree and the partitions' abstracts
+against routed databases were not run. The scan chains were not simulated.
+In function mode the last flop of three top chains drives a long wire to its
+lockup latch at ``u_tile0``, and the data borrows up to 58.9 ps of the
+latch's open phase (``scan_lockup_1``). The pictures are
 ``runs/pictures/cvb_place_die.png`` (the whole die) and
 ``runs/pictures/cvb_place_west.png`` (the top's own rows, at a scale where
 cells are drawn).

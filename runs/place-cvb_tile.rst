@@ -2,14 +2,14 @@ Placement of cvb_tile
 =====================
 
 The tile netlist in ``build/synth/cvb_tile`` was synthesized from RTL commit
-``3973f3d``. The later ``54ba724`` changes only lint comments in the package,
-so the logic is the same. The flow ran to detailed placement with
-``make place-cvb_tile`` at flow commits ``119d9cb`` (first run),
-``a3a8b0a`` (second run) and the commit of this record (third run), four
-threads, slow and fast corners, and the
-function-mode constraints (889 ps, 30 ps setup and 8 ps hold uncertainty, 5%
-derates on cells and nets). Timing is read after detailed placement with ideal
-clocks and placement parasitics, before any timing repair.
+``3973f3d``. The later ``54ba724`` changes only lint comments in the
+package, so the logic is the same. The flow ran to detailed placement with
+``make place-cvb_tile`` at flow commits ``119d9cb`` (first run), ``a3a8b0a``
+(second run) and the commit of this record (third run), four threads, slow
+and fast corners, and the function-mode constraints (889 ps, 30 ps setup and
+8 ps hold uncertainty, 5% derates on cells and nets). Timing is read after
+detailed placement with ideal clocks and placement parasitics, before any
+timing repair.
 
 The outline was derived from the netlist as follows: 2,953 flip-flops to swap,
 3,068.7 um2 of cells after the swap, 3,222.2 um2 with 5% for the clock tree

@@ -13,12 +13,13 @@ fast corners, with the same constraints and derates as the tile. Timing is
 read after detailed placement with ideal clocks, before any timing repair.
 
 The outline was derived from 2,241.1 um2 of cells after the scan swap,
-2,353.1 um2 with 5% for the clock tree and repair, and 22,471.7 um2 of SRAMs,
-at 52% and the full height of 210 um: a core of 229.99 x 208.71 um in a die of
-231.07 x 209.79 um. The SRAMs stand as planned, banks 0 to 3 in the north row
-and 4 to 7 in the south row, west to east, so that the two banks of a beat lie
-one above the other. Each pair channel is 14.4 um wide, the west and east
-edges 19.3 um, and the gap between the rows 40.7 um.
+2,353.1 um2 with 5% for the clock tree and repair, and 22,471.7 um2 of
+SRAMs, at 52% and the full height of 210 um, which gives a core of 229.99 x
+208.71 um in a die of 231.07 x 209.79 um. The SRAMs stand as planned, banks
+0 to 3 in the north row and 4 to 7 in the south row, west to east, so that
+the two banks of a beat lie one above the other. Each pair channel is 14.4
+um wide, the west and east edges 19.3 um, and the gap between the rows 40.7
+um.
 
 Results
 -------
@@ -91,10 +92,10 @@ edge:
 The path is 13 cells deep. Six of them (460 ps) spread the select register
 over 128 multiplexer bits, then an AND-OR and OR5 multiplexer gathers the
 eight banks' read data, and a buffered wire crosses the 190 um to the east
-edge. This is for the RTL: a copy of the select register for each group of
-banks, or a register for the gathered read data in the channel between the
-rows, ahead of the output register, would each remove about half of it.
-``upper_select_register`` to ``output_beat[165]`` fails the same way
+edge. The fix belongs in the RTL. A copy of the select register for each
+group of banks, or a register for the gathered read data in the channel
+between the rows, ahead of the output register, would each remove about half
+of it. ``upper_select_register`` to ``output_beat[165]`` fails the same way
 (-67.4 ps).
 
 Hold at the fast corner misses by 0.4 ps on the write data into the SRAMs

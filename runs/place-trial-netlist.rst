@@ -53,14 +53,14 @@ slice select:
 
 The select decoded SRAM, group and mask after the read, then drove 37 loads
 ahead of a 32-input OR tree. ``1b7e0b6`` decodes the selects in the read
-cycle into one-hot registers, and the path now meets: the top's own
-registers have 0.0 ps left and the worst top path is the scan hop between
+cycle into one-hot registers, and the path now meets. The top's own
+registers have 0.0 ps left, and the worst top path is the scan hop between
 tiles at -11.2 ps, which the port buffers of the top's repair will mend.
 
 The writer's worst placed paths run from ``scan_in`` to the first flip-flop
 of each chain, which the stitch picks by location far from the new pin
 position, and from ``cost_ready`` to the 273 enables of the east-edge
-registers. Both are buffering: the trial repair gives +28.1 ps.
+registers. Buffering mends both, and the trial repair gives +28.1 ps.
 
 Interfaces of the top
 ---------------------

@@ -34,11 +34,11 @@ The tree builder reaches a partition's clock pin early by the largest
 insertion delay in its timing view. In the writer that is the clock of its
 latest cost SRAM, after its registers, so the writer pin came 26.7 ps too
 early against the top's registers in this run, and 120 ps with the
-writer's earlier views. The post-tree hook therefore
-delays each partition clock pin with ``BUFx2_ASAP7_75t_R`` cells, while it
-is early by more than half of one buffer (17 ps), against the mean of the
-top's registers less the mean insertion delay of that partition's own
-registers. The writer took one buffer and the tiles none. The six line SRAM clock pins are held off the
+writer's earlier views. The post-tree hook therefore delays each partition
+clock pin with ``BUFx2_ASAP7_75t_R`` cells, while it is early by more than
+half of one buffer (17 ps), against the mean of the top's registers less
+the mean insertion delay of that partition's own registers. The writer took
+one buffer and the tiles none. The six line SRAM clock pins are held off the
 net while the tree is built. Each is then driven by a ``BUFx12f`` at its
 pin edge, fed beside the leaf within 40 um whose arrival is nearest the
 registers' mean.
@@ -201,7 +201,7 @@ by less than half a buffer:
 
 Before the writer's word inputs lost their enable, a run of the top with
 the first views of this pass missed by 17.5 ps on ``u_tile1/word_valid`` to
-``u_writer/word1_valid``: the writer's view asked for 303 ps of setup at
+``u_writer/word1_valid``. The writer's view asked for 303 ps of setup at
 that pin, the time to load 128 enables, while the tile was clocked 162 ps
 after the writer's pin. Without the enable the same interface met by
 171.5 ps, and the worst path moved inside the top.

@@ -101,8 +101,8 @@ Third pass
 ----------
 
 The tile's left and right budgets were raised for the budget correlation
-(``runs/budgets.rst``), which changed its constraints and so its netlist:
-19,920 cells instead of 19,749, 2,765.4 um2 instead of 2,743.7. The flow
+(``runs/budgets.rst``), which changed its constraints and so its netlist, to
+19,920 cells instead of 19,749 and 2,765.4 um2 instead of 2,743.7. The flow
 had derived the outline from the netlist until then, and the first run
 came out at 120.47 x 46.98 um, over the outline of RTL freeze, which is
 now a locked goal of 5,620 um2. The flow now keeps the outline of RTL

@@ -68,7 +68,7 @@ than 2 um from each SRAM, so in the pair channels some cells sat up to
 At a pitch of 3.6 um (run 2) the drop was 0.38% on VDD and 0.487% on VSS.
 A row halo of 1 um beside the SRAMs with the common 5.4 um pitch (run 6)
 gave 0.57% and 0.72%, the worst at a clock buffer near the east edge, so the
-pitch is the fix. The price is routing: the M6 straps are 1.5 times as
+pitch is the fix. The cost is in routing. The M6 straps are 1.5 times as
 dense, M6 overflow at global routing rose from 1,182 to 3,819 tracks, and
 with the halo of 1 um the die no longer routed (run 7). The better fix is a
 denser M5 pitch alone, since only M6 carries the wires across the SRAMs,
@@ -131,9 +131,9 @@ Second pass
 Runs 10 to 16 followed the RTL change of ``08847b3`` (a register for the
 gathered read data, a third skid entry, and the tile words taken in every
 cycle) and the function-mode exception on the scan inputs of ``decd989``.
-The netlist of run 10 still loaded each word's valid onto 128 enables; runs
-11 to 15 used the netlist of 13,595 cells. The tools now route a writer in
-about five minutes, so each run went from placement or the tree to GDS.
+The netlist of run 10 still loaded each word's valid onto 128 enables, and
+runs 11 to 15 used the netlist of 13,595 cells. The flow now routes a writer
+in about five minutes, so each run went from placement or the tree to GDS.
 
 === ======================================= ======== ======== ======== ===============
 Run Change                                  Global   Final    Final    Port registers
@@ -160,11 +160,11 @@ Run 11 met setup at sign-off but failed three other checks::
     fail drop/VSS: 0.52643 % (at most 0.5), 3.69 mV at sram_clock_buffer_2 (87.858, 208.98)
 
 The slew misses were repeaters on 100 um wires along the south row, where
-the gather logic had been pushed by the crowd in the channel of the south
-row's third pair (``g_bank[6]``): 5,840 tracks of global-route overflow,
-all within x 100 to 160 um and y 0 to 60 um. Run 12 showed how much the
-crowd decides. With only the clock changed, one gather net ran 53 fF behind
-an OR4 and its repeater took 249 ps::
+the gather logic had been pushed by the congestion in the channel of the
+south row's third pair (``g_bank[6]``), with 5,840 tracks of global-route
+overflow, all within x 100 to 160 um and y 0 to 60 um. Run 12 showed how
+much the congestion matters. With only the clock changed, one gather net ran
+53 fF behind an OR4 and its repeater took 249 ps::
 
      1   52.92  269.55  124.74  976.69 v _18584_/Y (OR4x2_ASAP7_75t_L)
      2    6.22   47.93  249.18 1225.87 v rebuffer10909/Y (BUFx2_ASAP7_75t_L)
@@ -172,7 +172,7 @@ an OR4 and its repeater took 249 ps::
 
 Placing at a density 0.1 above the utilization (run 13) halved the
 overflow and met setup with margin. The ground strap drop came from the
-pair of M5 straps nearest each SRAM: the halo cut its VSS strap, whose VDD
+pair of M5 straps nearest each SRAM. The halo cut its VSS strap, whose VDD
 partner stayed, so a BUFx12f at the row end drew its ground current 3.5 um
 along the rails. The SRAM clock buffer now stands one strap pitch out.
 
@@ -216,13 +216,13 @@ Run Change                                  Global   Router  Final    Final    I
                                             overflow                  (ps)     rail)     (ps)
 === ======================================= ======== ======= ======== ======== ========= =========
 16  last run of the second pass             634      6       +32.9    +13.4    0.321%    18.0
-17  M6 straps at 5.4 um, M5 at 3.6 um;      1,007    0       +21.3    \-       \-        \-
+17  M6 straps at 5.4 um, M5 at 3.6 um,      1,007    0       +21.3    \-       \-        \-
     pair backs 0.288 um apart
 18  south row mirrored (R180, MX)           3        0       +17.8    \-       \-        \-
 19  row halo 3 um                           0        0       +8.7     +13.3    0.586%    52.9
 20  halo 3 um, M6 at 3.6 um                 4        0       +9.9     +13.6    0.389%    55.7
 21  halo 2 um, M6 at 3.6 um                 3        0       +39.3    +15.7    0.445%    26.6
-22  run 21 with soft blockages 8 um deep    3        0       +5.4     +13.7    \-       \-
+22  run 21 with soft blockages 8 um deep    3        0       +5.4     +13.7    \-        \-
     at the mouths of the pair channels
 23  run 21 again, from the committed flow   3        0       +39.3    +15.7    see       see
                                                                                 sign-off  sign-off
@@ -245,8 +245,8 @@ south row about the x axis, and the global route's demand fell from
    run 17  Total          4359745        1069812           24.54%             4 /  2 / 1007
    run 18  Total          4359195         921287           21.13%             1 /  1 /    3
 
-Global-route overflow by 20 um square of the writer (x east, y north, in
-um; tracks over the adjusted capacity, from each run's congestion report),
+Global-route overflow by 20 um square of the writer (x east and y north
+in um, tracks over the adjusted capacity, from each run's congestion report),
 before the south row was mirrored and in the final layout:
 
 .. code-block:: none
@@ -285,7 +285,7 @@ at a clock buffer in the west strip) and port skew (52.9 ps against
 44.45 ps, 15 input registers late). Runs 20 and 21 separate the two
 settings. IR drop follows the M6 pitch, because sign-off feeds the writer
 at its M6 pins, 39 of them at 5.4 um against 58 at 3.6 um. Port skew
-follows the halo: with 3 um the west strip of input registers is 1 um
+follows the halo. With 3 um the west strip of input registers is 1 um
 narrower, and the tree reached 15 of them 50 ps late. Run 22 put soft
 blockages at the eight channel mouths, and the three overflowing edges
 moved over the south SRAMs instead, at 34 ps less setup slack.

@@ -90,8 +90,8 @@ What closed the first pass's misses
 -----------------------------------
 
 The scan hops between partitions no longer count for setup in function
-mode (``decd989``), since no function-mode cycle captures a scan input;
-shift mode times them at 10 ns and hold stays checked in both modes. The
+mode (``decd989``), since no function-mode cycle captures a scan input.
+Shift mode times them at 10 ns, and hold stays checked in both modes. The
 drop into the writer fell from 2.81% to 2.07% with the M7 straps at 5.4 um
 at the end of the first pass, and to 1.77% with a VDD strap of M7 on the
 writer's centre (runs 2 to 6 above). Sign-off still draws the writer's

@@ -16,11 +16,11 @@ writes the tile's rows of ``runs/signoff.csv``.
 Run Layout                            Verdict
 === ================================= ==========================================
 4   first pass, made again            PASS, 27 checks
-5   budgets of ``165d5fe``,           PASS, 26 checks; utilization 60.0%, over
+5   budgets of ``165d5fe``,           PASS, 26 checks. Utilization 60.0%, over
     allowance 5%                      the target of 58% by the project's check
-6   allowance 9%                      PASS, 26 checks; placed at 55.2%, under the
+6   allowance 9%                      PASS, 26 checks. Placed at 55.2%, under the
                                       target by the placed floorplan check
-7   allowance 6%, configuration       FAIL on ``clocks``: 21 clock pins over the
+7   allowance 6%, configuration       FAIL on ``clocks``, 21 clock pins over the
     budget 410 ps                     slew limit at TT
 8   lockup latches spread over        PASS, 26 checks
     leaves
@@ -72,9 +72,9 @@ with no marker, DRC of the GDS on 36 of its 65 windows, LVS by tracing,
 power and IR drop. In the first pass's last run all 27 checks that apply
 passed, among them every timing check, equivalence with the synthesized
 netlist, the RTL check, gate-level simulation and the record of the
-figures. In run 8 the 26 that apply passed, the record being written
-rather than compared. Its DRC ran on the deck's sample of
-windows, as before.
+figures. In run 8 the 26 that apply passed, with the record written
+rather than compared. Its DRC ran on the deck's sample of windows, as
+before.
 
 Fixed in the first pass
 -----------------------

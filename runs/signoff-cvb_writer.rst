@@ -86,17 +86,17 @@ Start                       End                                         Slack
 =========================== =========================================== ========
 
 No function-mode cycle captures a scan input, and the kit's scan flip-flop
-keeps one setup check on SI that no condition on SE turns off. The
-writer's function-mode constraints now take the setup check off the paths
-from ``scan_in``, with the chain trace of ``make check-scan`` as the proof
-that those nets reach nothing but the chains' first SI pins. The read path
-has its own register for the gathered data since ``08847b3``. Run 11 then
-met setup and failed port skew, slew and the ground drop, and the routing
-record gives their causes: seven SRAM clock buffers on one BUFx2 of the
-tree, the crowd in the channel of the south row's third pair, and a ground
-strap cut by the SRAM halo. Run 15 passed every check, and so did run 16,
-with the budgets from flat timing and the outline sized for the routed
-growth. Run 16's worst paths and drops::
+keeps one setup check on SI that no condition on SE turns off. The writer's
+function-mode constraints now take the setup check off the paths from
+``scan_in``, with the chain trace of ``make check-scan`` as the proof that
+those nets reach nothing but the chains' first SI pins. The read path has
+its own register for the gathered data since ``08847b3``. Run 11 then met
+setup and failed port skew, slew and the ground drop, and the routing record
+gives their causes: seven SRAM clock buffers on one BUFx2 of the tree, the
+congestion in the channel of the south row's third pair, and a ground strap
+cut by the SRAM halo. Run 15 passed every check, and so did run 16, with the
+budgets from flat timing and the outline sized for the routed growth. Run
+16's worst paths and drops::
 
     pass setup/func/SS 0.032602 ns (at least 0), cost_ready to u_output.skid_valid[1]$_DFFE_PP_/D
     pass hold/func/SS 0.037135 ns (at least 0), u_output.output_beat[37]$_DFFE_PP_/QN to u_output.output_beat[49]$_DFFE_PP_/SI

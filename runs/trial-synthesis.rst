@@ -34,7 +34,7 @@ clock gates of the RTL: 100 in the tile, 18 in the writer and 10 in the top.
 Two runs of one commit gave the same netlists byte for byte.
 
 The partition equivalence check proved both partition netlists equal to
-their RTL, with ``scan_en`` held at 0: the tile in 7.9 s and the writer in
+their RTL, with ``scan_en`` held at 0, the tile in 7.9 s and the writer in
 4.1 s (``make equiv-cvb_tile``, ``make equiv-cvb_writer``). Early sign-off
 (``make early-LEVEL``) passed the lock, sdc, constrained and exceptions checks
 in both modes at every level (SIGNOFF PARTIAL).
@@ -80,9 +80,9 @@ multiplexer into the product registers:
 
 The product stage has no margin by either measure. Choosing the channel pair
 one cycle earlier, into a pair register that feeds the multipliers directly,
-would take the multiplexer off this path. SLVT is the other lever: added to
-the mix at the default leakage weighting (on ``a535379``), it made 26% of the
-tile's cells SLVT, which is over the limit of 25%.
+would take the multiplexer off this path. SLVT cells are the other option.
+Added to the mix at the default leakage weighting (on ``a535379``), they
+made up 26% of the tile's cells, which is over the limit of 25%.
 
 Writer and top
 --------------
@@ -153,10 +153,11 @@ specified 126,000. ``UNITS`` stays at 16 for three reasons. The requirement
 counts cells as placed, and at 16 the placed levels already hold 20,837
 (each tile), 16,559 (writer) and 9,465 (top) cells before the clock tree and
 hold repair (see "Placement of the trial netlist"), 109,372 in all, which
-those steps bring toward 126,000, while the same growth at 20 gives about 140,000. At 20 the widest strip is
-51 pixels and a strip takes 2,080 cycles, so the signed-off throughput goal of
-2,040 cycles per 64-pixel strip could not be met. And 16 is the value that
-the pipeline, the bank map and the outlines were planned for.
+those steps bring toward 126,000, while the same growth at 20 gives about
+140,000. At 20 the widest strip is 51 pixels and a strip takes 2,080 cycles,
+so the signed-off throughput goal of 2,040 cycles per 64-pixel strip could
+not be met. And 16 is the value that the pipeline, the bank map and the
+outlines were planned for.
 
 Not checked
 -----------
