@@ -258,7 +258,8 @@ Cycle   Register loaded at the end of the cycle      Where
 
 The left line read to the bank write takes 14 cycles, two under the limit of
 16. The four left launch registers are equal in depth, so every tile sees the
-left slice in the same cycle. Every register path is single-cycle, even where
+left slice in the same cycle. The top's placement puts each tile's launch
+registers in the launch strip beside that tile's left pins. Every register path is single-cycle, even where
 a register loads once per step, and there is no multicycle path.
 
 Reset
@@ -349,7 +350,7 @@ west region         six line SRAMs in two mirrored columns of three (MY on
                     the middle row, and a 14 um strip of launch registers
                     on its east side
 tile column         ``u_tile0`` (north) to ``u_tile3`` (south), all R0, at
-120.31 um           a pitch of a quarter of the writer's height, with 5.2 um
+120.31 um           a pitch of a quarter of the writer's height, with 5.7 um
                     channels that carry the right chain's return wires
 writer              ``u_writer`` at full core height, 3 um east of the
 241.65 um           tiles, its 16 cost SRAMs in eight mirrored pairs (pins
@@ -428,7 +429,10 @@ routed design measured, over every instance, plus 10 ps and rounded up to
 10 ps, where that was larger (flat timing of commit ``689c4c5``). The
 partitions were then laid out again with these budgets, and the flat timing
 of those layouts (commit ``28256f6``) raised the tile's configuration budget
-once more.
+once more. The tile's left and right budgets were raised a last time from
+the flat timing of the layouts of ``0b2e555``, to 40 ps above the largest
+time outside, rounded up to 10 ps, when the top's paths to those pins had
+been seen to move by up to 100 ps between top layouts.
 
 =================== ==================== ========== ========== ==========================
 Level               Ports                Floorplan  Budget     Measured outside, flat
@@ -438,18 +442,18 @@ Level               Ports                Floorplan  Budget     Measured outside,
                                                                block
 ``cvb``             ``cost_*``           420        420        an aggregation engine
                                                                across a channel
-``cvb_tile``        ``left_slice``,      160        160        at most 160
+``cvb_tile``        ``left_slice``,      160        230        181 (``0b2e555``)
                     ``left_column``,
                     ``left_group``,
                     ``left_strip`` in
-``cvb_tile``        ``left_step``,       160        250        231
+``cvb_tile``        ``left_step``,       160        400        353 (``0b2e555``)
                     ``left_valid``,
                     ``left_last`` in
 ``cvb_tile``        ``config_*``,        320        410        395
                     ``scan_en`` in
 ``cvb_tile``        ``rst_n`` in         320        440        424
-``cvb_tile``        ``right_in`` in      240        370        354
-``cvb_tile``        ``right_out`` out    200        370        355
+``cvb_tile``        ``right_in`` in      240        470        422 (``0b2e555``)
+``cvb_tile``        ``right_out`` out    200        430        389 (``0b2e555``)
 ``cvb_tile``        ``stall`` in         310        550        534
 ``cvb_tile``        ``word_*`` out       90         490        476, the writer's input
                                                                paths with hold buffers

@@ -203,13 +203,15 @@ caught. Sign-off set aside and redrew writer mutants 16, 31 and 92 and top
 mutants 8, 91 and 109, by its rule for changes that reach only a RAM's idle
 pins, unused reads, the order of words or scan mode.
 
-Not run
--------
+Later runs
+----------
 
-The whole sign-off of the writer did not run with its new design bench,
-because no layouts were built at these commits. Its gate-level check, power and record
-will now use the writer's bench: the power figure then comes from the new
-workload in place of the top-level bench's, and the bench no longer prints
-the line-read latency (14 cycles) that the writer's rows of the sign-off
-record hold. The writer's record rows need renewing with ``--record`` at the
-next whole run. ``signoff run ... --release`` was not run at any level.
+The whole sign-off of the writer then ran with its new design bench on the
+layout that ``e359ed0`` builds, with ``--record``, and ended in ``SIGNOFF
+PASS`` (28 checks). Its gate-level check ran the six runs of the writer's
+bench on both netlists, and its power check took the new workload run:
+111.4 mW against 106.8 mW from the top-level bench's workload. The
+writer's rows of ``runs/signoff.csv`` were renewed (``b4cec4c``), and the
+writer no longer records a line-read latency, which its bench does not
+print. The release run of every level is recorded in
+``runs/make-signoff.rst``.

@@ -87,7 +87,7 @@ The flow now buffers every input port that meets logic directly, after the
 clock tree. The move of the lockup latches onto an ungated leaf (see the
 routing record) raised the skew of the port registers from 9.6 to 21.0 ps
 and the worst clock pin slew to 42.6 ps, both at ``scan_lockup_0``. Both
-stay within their limits of 44.5 ps and 60 ps::
+stay within their limits of 44.45 ps and 60 ps::
 
     0.020991 ns (at most 0.04445), scan_lockup_0/CLK at 0.2562, mean 0.2352; 0 of 295 port registers over
 

@@ -5,9 +5,11 @@ Synthesis rows give the ideal-clock slack that synthesis reports, before
 placement. Hold, overflow and DRC are not measured at that stage. Areas
 include the macros. Route rows are the flow's final report (setup at the
 slow corner, hold at the fast corner, global-route overflow in tracks and
-the router's markers, of which the writer's six lie between abutting SRAM
-obstructions); sign-off rows are the whole sign-off run. The commit is
-the one whose files built the layout. Sign-off areas of the top are its
+the router's markers, of which the writer's six until ``841750a`` lay
+between abutting SRAM obstructions); sign-off rows are the whole sign-off
+run. The commit is the one whose files built the layout, and "none" marks
+a trial whose settings were not committed (``runs/route-cvb_writer.rst``
+gives them). Sign-off areas of the top are its
 own cells alone, those of the partitions include the writer's SRAMs.
 
 ============ ========= ============= ========= ========== ====== ======== ===== ==========
@@ -41,4 +43,14 @@ cvb_tile     841750a   sign-off      +43.1     0          +12.1  n/a      0     
 cvb_writer   841750a   sign-off      +32.6     0          +13.3  n/a      0     25,872
 cvb          0b2e555   route         +43.9     0          +15.1  1        0     84,302
 cvb          0b2e555   sign-off      +42.2     0          +14.9  n/a      0     1,652
+cvb_writer   b2033ec   route         +8.7      0          +13.3  0        0     26,316
+cvb_writer   none      route         +9.9      0          +13.6  4        0     26,226
+cvb_writer   none      route         +5.4      0          +13.7  3        0     not kept
+cvb_tile     e359ed0   route         +36.5     0          +13.5  0        0     3,245
+cvb_tile     e359ed0   sign-off      +41.1     0          +13.3  n/a      0     3,226
+cvb_writer   e359ed0   route         +39.3     0          +15.7  3        0     26,129
+cvb_writer   e359ed0   sign-off      +45.7     0          +15.1  n/a      0     25,880
+cvb          c0d178e   route         +12.1     0          n/a    1        10    not kept
+cvb          e359ed0   route         +53.7     0          +14.6  0        0     84,363
+cvb          e359ed0   sign-off      +54.0     0          +14.5  n/a      0     1,714
 ============ ========= ============= ========= ========== ====== ======== ===== ==========
