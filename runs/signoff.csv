@@ -8,7 +8,7 @@ cvb,excepted_endpoints,96
 cvb,exceptions,4
 cvb,hold_slack_ns,0.014524
 cvb,period_ns,0.889
-cvb,power_mw,182.653
+cvb,power_mw,187.257
 cvb,setup_slack_ns,0.054024
 cvb,synth_cells,4919
 cvb,timed_endpoints,11488
