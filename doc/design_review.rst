@@ -109,9 +109,8 @@ Findings
      - Budgets come from the top's timing after its clock tree, with one trunk
        to the tile column.
      - project budget correlation on the flat routed design
-     - missed at 2 of 2,088 port checks over 25 ps (``u_tile0/left_step``
-       by 103 ps, ``u_tile2/right_in[18]`` by 52 ps), against 1,458 before
-       the budgets were derived, ``0b2e555``
+     - passes, every one of 2,088 port checks within 25 ps (worst 15.3 ps),
+       ``fa0c75f``, after row L2
    * - R10
      - Port registers behind step clock gates spread the clock arrival beyond
        the 44 ps window of the port registers.
@@ -187,7 +186,8 @@ Findings
        the read pins of both rows face the middle channel. The backs of
        neighbouring pairs stand 0.288 um apart.
      - writer global route and the floorplan check
-     - pending
+     - overflow from 1,007 tracks to 3 edges, no router marker, floorplan
+       check passes, ``fa0c75f``
    * - L2
      - The plan puts one launch register per tile next to the tile's pins,
        but the placer gathered all four near their common fan-in. The step
@@ -198,4 +198,4 @@ Findings
        pin, with the cell behind it, into the launch strip beside that pin,
        and the left and right budgets are derived again with 40 ps of margin.
      - ``make check-budgets`` on the flat routed design
-     - pending
+     - passes, ``fa0c75f``

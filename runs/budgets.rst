@@ -73,31 +73,29 @@ Worst optimism of each port group (budgeted minus flat slack, largest over
 the instances, where a negative figure is a pessimistic budget):
 
 ================= ========================== ==========================
-Port group        ``0b2e555``                after the fix
+Port group        ``0b2e555``                release run of ``fa0c75f``
 ================= ========================== ==========================
-``left_step``     +103.3 (``u_tile0``)       -273.5 (``u_tile3``)
-``right_in``      +51.7 (``u_tile2``)        -108.0 (``u_tile2``)
-``left_group``    +20.8 (``u_tile3``)        -61.2 (``u_tile3``)
-``right_out``     +18.7 (``u_tile1``)        -41.9 (``u_tile1``)
-``left_strip``    +3.5 (``u_tile3``)         -79.2 (``u_tile2``)
-``config_set``    -49.1 (``u_tile3``)        +9.1 (``u_tile0``)
-``cost_ready``    -11.0 (writer)             -8.7 (writer)
-``cost_data``     -21.7 (writer)             -11.2 (writer)
+``left_step``     +103.3 (``u_tile0``)       -278.0 (``u_tile3``)
+``right_in``      +51.7 (``u_tile2``)        -114.9 (``u_tile2``)
+``left_group``    +20.8 (``u_tile3``)        -67.8 (``u_tile3``)
+``right_out``     +18.7 (``u_tile1``)        -44.5 (``u_tile1``)
+``left_strip``    +3.5 (``u_tile3``)         -82.7 (``u_tile2``)
+``config_set``    -49.1 (``u_tile3``)        +5.5 (``u_tile0``)
+``cost_ready``    -11.0 (writer)             -15.4 (writer)
+``cost_data``     -21.7 (writer)             +15.3 (writer)
 ================= ========================== ==========================
 
 .. code-block:: none
 
    budget correlation: PASS, 2088 ports within 25 ps of flat, 24 ports unused in the top
 
-The figures after the fix come from ``make check-budgets`` on the layouts
-that commit ``e359ed0`` builds, with the tile's sign-off extraction and the
-flow's extraction of the writer and the top, before their whole sign-off
-runs. The release run repeats the check on every level's sign-off
-extraction (``runs/make-signoff.rst``).
-
-The worst port is now ``config_set`` of ``u_tile0``, 9.1 ps optimistic,
-which the top's paths to the configuration pins decide. Its budget was not
-changed.
+The figures after the fix come from ``make check-budgets`` in the clean
+release run of commit ``fa0c75f`` (``runs/make-signoff.rst``), on every
+level's sign-off extraction. ``u_tile0/left_step`` now has 396.7 ps of flat
+setup slack against 96.9 ps budgeted, and ``u_tile2/right_in[18]`` 298.2 ps
+against 131.0 ps. The most optimistic port is ``cost_data[114]`` of the
+writer, 15.3 ps, which the top's paths from the writer's output registers to
+the east port buffers decide; the writer's budgets were not changed.
 
 Not done
 --------

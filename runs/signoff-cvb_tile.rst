@@ -110,6 +110,25 @@ all ones or from a random state holds high until the reset has passed its
 stages. The bench of commit ``8d86044`` holds assertions off through the
 first reset, and every run then passed.
 
+Release run
+-----------
+
+The whole sign-off ran again with ``--release`` in the clean ``make
+signoff`` of commit ``f7df4fe`` (``runs/make-signoff.rst``) and ended in
+``SIGNOFF PASS`` with 28 checks passed, the record check among them. The
+tile has the left and right budgets of ``c0d178e`` and the outline of RTL
+freeze (``runs/route-cvb_tile.rst``, third pass). The run with ``--record``
+on the layout that ``e359ed0`` builds, the same DEF, gave the same figures::
+
+    SIGNOFF PASS cvb_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    pass setup/func/SS 0.041106 ns (at least 0), g_unit[10].u_unit.product_odd[0]$_DFF_P_/QN to g_unit[10].u_unit.group_sum[16]$_DFF_P_/D
+    pass hold/func/FF 0.013322 ns (at least 0), g_unit[2].u_unit.left_operand[2]$_DFF_P_/QN to g_unit[2].u_unit.left_operand[10]$_DFF_P_/SI
+    pass port_skew/func/SS/clk 0.021691 ns (at most 0.04445), scan_lockup_13/CLK at 0.2632, mean 0.2415; 0 of 292 port registers over
+    pass drop/VDD 0.25014 % (at most 0.5), 1.75 mV at output155 (118.881, 40.77)
+    pass drop/VSS 0.262 % (at most 0.5), 1.83 mV at clkbuf_1_0__f_clk (51.138, 18.36)
+    pass all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    pass control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
 Not checked
 -----------
 

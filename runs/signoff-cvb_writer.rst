@@ -110,6 +110,29 @@ The first pass's ``gatesim`` failures came from the bench, which now holds
 assertions off through the first reset (``8d86044``), and every gate-level
 run passed in this pass.
 
+Release run
+-----------
+
+The whole sign-off ran again with ``--release`` in the clean ``make
+signoff`` of commit ``f7df4fe`` (``runs/make-signoff.rst``) and ended in
+``SIGNOFF PASS`` with 29 checks passed, the record check among them. The
+writer is laid out with its south row of SRAMs mirrored, 0.288 um between
+the backs of neighbouring pairs, and M5 and M6 straps at 3.6 um
+(``runs/route-cvb_writer.rst``, third pass). Its design bench is now its own
+bench, whose workload gives 111.41 mW of power against 107.20 mW in run 16,
+and the mutant and coverage figures below are from that bench alone
+(``runs/mutants.rst``). The run with ``--record`` on the layout that
+``e359ed0`` builds, the same DEF, gave the same figures::
+
+    SIGNOFF PASS cvb_writer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass setup/func/SS 0.045713 ns (at least 0), cost_ready to u_output.output_beat[83]$_DFFE_PP_/D
+    pass hold/func/FF 0.015102 ns (at least 0), g_bank[2].u_bank.tail_data[25]$_DFF_P_/QN to g_bank[2].u_bank.tail_data[77]$_DFF_P_/SI
+    pass port_skew/func/SS/clk 0.026625 ns (at most 0.04445), u_input.data[436]$_DFF_P_/CLK at 0.3796, mean 0.3529; 0 of 854 port registers over
+    pass drop/VDD 0.28443 % (at most 0.5), 1.99 mV at rebuffer3914 (151.362, 1.35)
+    pass drop/VSS 0.45186 % (at most 0.5), 3.16 mV at clkbuf_6_2__f_clk (41.202, 190.62)
+    pass all 93.333 % (at least 85), 28 of 30 caught (5 others proved equivalent, 2 set aside)
+    pass control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
 Not checked
 -----------
 
