@@ -8,10 +8,12 @@ six line SRAMs in its own west region and sixteen cost SRAMs in the
 writer. The ports and the protocol are given in the Bowerbird-CVB
 interface manual.
 
-Figures below come from the layouts of commit ``0b2e555`` and their whole
-sign-off runs (the tile's run 8, the writer's run 16 and the top's run 6,
-all ``SIGNOFF PASS``), unless a table names another run. Figures marked
-*estimate* rest on the SRAMs' abstract views (see "SRAMs").
+Figures below come from the release run of ``fa0c75f``, a clean ``make
+signoff SIGNOFF_FLAGS=--release`` that ended in ``SIGNOFF PASS`` at every
+level and then ran the project checks (recorded in
+``runs/make-signoff.rst``), and from ``make handoff`` on its layouts, unless
+a table names another run. Figures marked *estimate* rest on the SRAMs'
+abstract views (see "SRAMs").
 
 Placement
 ---------
@@ -49,14 +51,14 @@ south   M5     ``clk``               in   x 159.276
 south   M5     ``scan_out[15:0]``    out  x 172.764 to 216.972
 ======= ====== ===================== ==== ==========================
 
-Positions are pin centres from the routed DEF of the top's run 6. Bus pins
-stand on the routing tracks, 0.528 or 0.576 um apart on the east edge, 0.704
-or 0.768 um on the west edge and about 5.3 and 2.9 um apart for ``scan_in``
-and ``scan_out``. ``build/handoff/pins.tsv`` (``make handoff``, written by
-``scripts/handoff_pins.py``) lists every port of every level with its layer,
-edge and position, and for each partition port the top net and the partition
-pin or top port that it meets. ``pins_summary.tsv`` beside it groups the
-ports by bus.
+Positions are pin centres from the top's routed DEF in the release run. Bus
+pins stand on the routing tracks, 0.528 or 0.576 um apart on the east edge,
+0.704 or 0.768 um on the west edge and about 5.3 and 2.9 um apart for
+``scan_in`` and ``scan_out``. ``build/handoff/pins.tsv`` (``make handoff``,
+written by ``scripts/handoff_pins.py``) lists every port of every level with
+its layer, edge and position, and for each partition port the top net and
+the partition pin or top port that it meets. ``pins_summary.tsv`` beside it
+groups the ports by bus.
 
 Clock
 -----
@@ -65,27 +67,28 @@ Clock
 pin, and the top's tree delays each partition's pin so that registers at
 every level see the clock together. The insertion delay from the ``clk``
 pin was measured on the flat routed design with the sign-off extraction of
-every level (``scripts/clock_insertion.tcl``, run by ``make handoff`` as
-recorded in ``runs/handoff.rst``):
+every level (``scripts/clock_insertion.tcl``, run by ``make handoff`` on
+the release run's layouts):
 
 ======== ================ ====================================== ========================
 Corner   Top registers,   Every register and SRAM clock pin,     Run
          mean (ps)        earliest, mean, latest (ps)
 ======== ================ ====================================== ========================
-SS       446.7            385.0, 454.7, 531.6                    hand-off, flat
-TT       318.3            not measured                           sign-off ``clocks``,
-                                                                 top run 6
-FF       244.6            216.2, 256.6, 305.3                    hand-off, flat
+SS       443.7            379.6, 455.8, 539.7                    hand-off, flat
+TT       321.1            not measured                           sign-off ``clocks``,
+                                                                 release run
+FF       250.0            219.0, 259.8, 301.0                    hand-off, flat
 ======== ================ ====================================== ========================
 
 The port budgets count from the mean clock arrival at the top's registers,
-which sign-off also reports (446.7 ps at SS, 244.6 ps at FF). The NPU's
-tree must therefore balance the ``clk`` pin as a sink whose insertion delay
-is that mean. The registers of the extractor and the aggregation engine
-that meet the block's ports are to be clocked 446.7 ps after the pin at SS
-and 244.6 ps after it at FF. Any skew from that aim is taken from the
-budgets below. The block's own port registers lie within 38.5 ps of the
-mean at SS, against the sign-off window of 44.45 ps (top run 6).
+which sign-off reports within 0.1 ps of these figures (443.8 ps at SS,
+250.1 ps at FF). The NPU's tree must therefore balance the ``clk`` pin as a
+sink whose insertion delay is that mean. The registers of the extractor and
+the aggregation engine that meet the block's ports are to be clocked
+443.7 ps after the pin at SS and 250.0 ps after it at FF. Any skew from that
+aim is taken from the budgets below. The block's own port registers lie
+within 30.0 ps of the mean at SS, against the sign-off window of 44.45 ps
+(release run).
 
 Port budgets
 ------------
@@ -108,9 +111,9 @@ in
 
 ``build/handoff/budgets.tsv`` gives these and every partition budget with
 the derivation in its constraints. The flat timing across the levels meets
-every path, with setup +32.9 ps at SS and hold +12.1 ps at FF in function
-mode, setup +4,301.2 ps and hold +12.1 ps in shift mode, with no slew or
-capacitance violation (``make check-flat-timing`` at ``0b2e555`` and the
+every path, with setup +36.2 ps at SS and hold +13.3 ps at FF in function
+mode, setup +4,367.7 ps and hold +13.3 ps in shift mode, with no slew or
+capacitance violation (``make check-flat-timing`` in the release run and the
 hand-off's limits report).
 
 Reset
@@ -127,17 +130,18 @@ register at the end of ``c+3``, so the whole block is reset from cycle
 The configuration returns to its reset values, so a configuration packet
 should precede the first left packet after a reset. ``make check-reset``
 found no control output unknown from cycle 4 of a reset from unknown
-values (RTL of ``08847b3``).
+values in the release run (RTL of ``08847b3``, which ``fa0c75f`` still
+holds).
 
 Scan
 ----
 
 Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]`` and
-17,492 scan flip-flops in all (``make check-scan`` at ``0b2e555``). Each
-chain passes the top's own flip-flops, then ``u_tile0`` to ``u_tile3``,
-then ``u_writer``. A lockup latch that opens at the falling edge ends each
-of the six segments, 96 in all. The flip-flops are ``SDFHx1``, whose output
-is inverted, and every chain holds an even number of inversions, so
+17,492 scan flip-flops in all (``make check-scan`` in the release run). Each
+chain passes the top's own flip-flops, then ``u_tile0`` to ``u_tile3``, then
+``u_writer``. A lockup latch that opens at the falling edge ends each of the
+six segments, 96 in all. The flip-flops are ``SDFHx1``, whose output is
+inverted, and every chain holds an even number of inversions, so
 ``scan_out[i]`` gives back the bit that entered ``scan_in[i]``.
 
 ============================ =======
@@ -150,14 +154,14 @@ Chains                       Flops
 ============================ =======
 
 Shift mode holds ``scan_en`` at 1 and runs at 100 MHz, where the flat
-timing has +4,301.2 ps of setup and +12.1 ps of hold. All 16 chains
+timing has +4,367.7 ps of setup and +13.3 ps of hold. All 16 chains
 shifted a random pattern without error in the gate-level simulation of the
 flat netlist.
 
 ``scan_en`` also drives the test enable of the 428 clock gates. Both modes
 hold it constant, so its changes are not timed by the block's constraints.
-From the pin it reaches the 17,920 ``SE`` pins in 96.8 to 1,073.1 ps at SS
-and 57.3 to 534.7 ps at FF (``scripts/scan_enable.tcl``, hand-off flat
+From the pin it reaches the 17,920 ``SE`` pins in 45.4 to 1,180.1 ps at SS
+and 28.9 to 603.6 ps at FF (``scripts/scan_enable.tcl``, hand-off flat
 reports). It must therefore settle before the active edge that follows a
 change. Changing it one shift cycle ahead is enough, and a capture at the
 function-mode period directly after shift is not supported. In function
@@ -178,17 +182,18 @@ on a square lattice of 50 um, centred on the die (``flow/cvb/bumps.toml``):
 Rail   Bumps  Centres (um)                       M9 source      Current,
                                                  points         workload
 ====== ====== ================================== ============== =============
-VDD    40     x = 14.33 + 50i (i = 0 to 9),      108            260 mA,
+VDD    40     x = 14.33 + 50i (i = 0 to 9),      108            268 mA,
               y = 18.07 + 50j (j = 0 to 3)                      *estimate*
-VSS    36     x = 39.33 + 50i (i = 0 to 8),      100            260 mA,
+VSS    36     x = 39.33 + 50i (i = 0 to 8),      100            268 mA,
               y = 43.07 + 50j (j = 0 to 3)                      *estimate*
 ====== ====== ================================== ============== =============
 
-The current is the sign-off power of the workload run at TT (182.2 mW,
-top run 6) over the 0.7 V supply. Of it, each tile takes 7.11 mW (10.2 mA,
-tile run 8), the writer 107.2 mW (153 mA, writer run 16) and the top's own
-cells and line SRAMs the remaining 46.5 mW (66 mA). The SRAMs are counted
-at 4 mW for each line SRAM and 3 mW for each cost SRAM.
+The current is the sign-off power of the workload run at TT (187.26 mW,
+release run) over the 0.7 V supply. Of it, each tile takes 7.31 mW
+(10.4 mA), the writer 111.41 mW (159 mA) and the top's own cells and line
+SRAMs the remaining 46.6 mW (67 mA). Each partition is counted at the power
+of its own sign-off in the same run. The SRAMs are counted at 4 mW for each
+line SRAM and 3 mW for each cost SRAM.
 
 Static IR drop is limited to 2.5% per rail, shared as 2.0% to the top grid
 and 0.5% to each partition. Sign-off takes every bump site as an ideal
@@ -197,13 +202,13 @@ source.
 ================ ========= =========== =========== ============================
 Level            Share     VDD         VSS         Run
 ================ ========= =========== =========== ============================
-top grid         2.0%      1.77%       1.84%       top run 6, *estimate*
-``cvb_tile``     0.5%      0.263%      0.288%      tile run 8, *estimate*
-``cvb_writer``   0.5%      0.321%      0.288%      writer run 16, *estimate*
-top and tile     2.5%      2.03%       2.12%       ``make check-figures``,
-                                                   ``0b2e555``
-top and writer   2.5%      2.09%       2.12%       ``make check-figures``,
-                                                   ``0b2e555``
+top grid         2.0%      1.84%       1.91%       release run, *estimate*
+``cvb_tile``     0.5%      0.250%      0.262%      release run, *estimate*
+``cvb_writer``   0.5%      0.284%      0.452%      release run, *estimate*
+top and tile     2.5%      2.09%       2.17%       ``make check-figures``,
+                                                   release run
+top and writer   2.5%      2.12%       2.36%       ``make check-figures``,
+                                                   release run
 ================ ========= =========== =========== ============================
 
 Sign-off draws each partition's current from the middle of each of its M6
@@ -248,7 +253,9 @@ Hand-off views
 
 ``make handoff`` writes the views of every level into ``build/handoff/``
 from the results of ``make signoff``, with a sha256 of every file in
-``manifest.sha256``. ``runs/handoff.rst`` records the last run.
+``manifest.sha256``. The hand-off figures in this manual come from ``make
+handoff`` on the release run's layouts. ``runs/handoff.rst`` records how the
+hand-off is built and checked, on the layouts of ``0b2e555``.
 
 =============================== ================================================
 File                            Content
@@ -274,9 +281,10 @@ Open items
   in the writer and 212 of 1,056 in the top. Markers in the rules that the
   kit's stock blocks break too were not judged. The kit has no antenna
   rules and no LVS deck, so LVS traced metal and vias to the cells' pins.
-- The budget correlation misses at 2 of 2,088 partition port checks
-  (``u_tile0/left_step`` and ``u_tile2/right_in[18]``), which are more
-  optimistic than flat timing by more than 25 ps. Flat timing is met.
+- The writer's global route leaves three edges one track over the
+  adjusted capacity, each with free tracks, at the corner of the west SRAM
+  of ``g_bank[6]``. The router left no marker there
+  (``runs/route-cvb_writer.rst``, third pass).
 - Flat timing was run at SS and FF only. Each level's sign-off
   times the typical corner.
 - The hand-off constraints hold this layout's clock arrivals. A new layout
