@@ -101,6 +101,30 @@ reads 1.84%, 0.16 points under the limit. The gate-level simulation passed
 in all 24 runs, and ``levels`` found both partitions' whole runs passed on
 the GDS that the top merges.
 
+Release run
+-----------
+
+The whole sign-off of the top ran with ``--release`` in the clean ``make
+signoff`` of commit ``fa0c75f`` (``runs/make-signoff.rst``), after both
+partitions had passed theirs in the same run, and ended in ``SIGNOFF PASS``
+with 30 checks passed, ``levels`` and ``record`` among them. The layout is
+that of the third pass (``runs/route-cvb.rst``), with the launch registers
+beside the tiles and the writer of its third pass. The top's power, 187.26
+mW, counts the writer at the 111.41 mW of its own workload. The peak drop
+still lies in the writer, at 1.84% on VDD and 1.91% on VSS, against 1.77%
+and 1.84% in run 6. The first clean run, of ``f7df4fe``, failed only the
+record check, on the top's power, which had been recorded before the
+writer's bench changed::
+
+    SIGNOFF PASS cvb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    pass setup/func/SS 0.054024 ns (at least 0), feat_valid to u_parser.second[46]$_DFFE_PP_/D
+    pass hold/func/FF 0.014524 ns (at least 0), u_sequencer.g_half[0].record_q[11]$_DFF_P_/QN to u_sequencer.g_half[0].record_q[19]$_DFF_P_/SI
+    pass port_skew/func/SS/clk 0.029957 ns (at most 0.04445), u_parser.head[17]$_DFFE_PP_/CLK at 0.4738, mean 0.4438; 0 of 133 port registers over
+    pass drop/VDD 1.8394 % (at most 2), 12.9 mV at u_writer (343.257, 104.6)
+    pass drop/VSS 1.9077 % (at most 2), 13.4 mV at u_writer (343.257, 104.216)
+    pass all 93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent, 1 set aside)
+    pass control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 2 set aside)
+
 Not checked
 -----------
 

@@ -114,7 +114,7 @@ Release run
 -----------
 
 The whole sign-off ran again with ``--release`` in the clean ``make
-signoff`` of commit ``f7df4fe`` (``runs/make-signoff.rst``) and ended in
+signoff`` of commit ``fa0c75f`` (``runs/make-signoff.rst``) and ended in
 ``SIGNOFF PASS`` with 28 checks passed, the record check among them. The
 tile has the left and right budgets of ``c0d178e`` and the outline of RTL
 freeze (``runs/route-cvb_tile.rst``, third pass). The run with ``--record``

@@ -114,7 +114,7 @@ Release run
 -----------
 
 The whole sign-off ran again with ``--release`` in the clean ``make
-signoff`` of commit ``f7df4fe`` (``runs/make-signoff.rst``) and ended in
+signoff`` of commit ``fa0c75f`` (``runs/make-signoff.rst``) and ended in
 ``SIGNOFF PASS`` with 29 checks passed, the record check among them. The
 writer is laid out with its south row of SRAMs mirrored, 0.288 um between
 the backs of neighbouring pairs, and M5 and M6 straps at 3.6 um
