@@ -4,10 +4,9 @@ Project checks
 The checks below stand beside sign-off and measure what it does not. Each
 has a target in ``scripts/checks.mk`` (``make checks`` runs them all,
 ``make check-cases`` runs the bad inputs) and exits non-zero on a miss and
-on any input that it cannot read. They last ran on the layouts of
-``0b2e555``, with every level's netlist and parasitics from its finished
-whole sign-off run: the tile's run 8, the writer's run 16 and the top's
-run 6.
+on any input that it cannot read. They last ran at the end of the clean
+release run of ``fa0c75f`` (``runs/make-signoff.rst``), with every level's
+netlist and parasitics from its whole sign-off run in that run.
 
 Method
 ------
@@ -23,10 +22,10 @@ budget correlation  the partition alone against its own constraints (setup at
                     the slow corner, hold at the fast corner), against the worst
                     flat path through the same instance pin
 latency             gate-level simulation of the flat netlist from unknown
-                    values, with a stream of one configuration, a one-pixel left
-                    packet and a one-pixel right packet. The first read of a
-                    left line SRAM and the first write of a cost SRAM are
-                    counted from the macros' enables.
+                    values, with a stream of nine strips and ``cost_ready``
+                    high. Every write of a cost SRAM is paired with the left
+                    line read that produced it, from the macros' pins
+                    ("Latency of every word" below).
 scan shift          each chain traced through the netlists of all levels, then
                     a random pattern shifted at 100 MHz with ``scan_en`` at 1.
                     Each bit must leave ``scan_out`` after exactly the chain's
@@ -50,35 +49,31 @@ Results
 ===================================== ================================ =========== =======
 Figure                                Measured                         Target      Verdict
 ===================================== ================================ =========== =======
-flat setup, func, slow and fast       +32.9 and +150.4 ps              0 ps        met
-flat hold, func, slow and fast        +36.3 and +12.1 ps               0 ps        met
-flat setup, shift, slow and fast      +4,301.2 and +4,616.9 ps         0 ps        met
-flat hold, shift, slow and fast       +36.3 and +12.1 ps               0 ps        met
-ports with a budget over 25 ps        2 of 2,088 bit checks, both      none        missed
-optimistic                            setup
-left line read to bank write          14 cycles (reads in cycle 152,   16 cycles   met
-                                      writes in cycle 165)
+flat setup, func, slow and fast       +36.2 and +158.5 ps              0 ps        met
+flat hold, func, slow and fast        +24.4 and +13.3 ps               0 ps        met
+flat setup, shift, slow and fast      +4,367.7 and +4,643.2 ps         0 ps        met
+flat hold, shift, slow and fast       +24.4 and +13.3 ps               0 ps        met
+ports with a budget over 25 ps        0 of 2,088 bit checks, the most  none        met
+optimistic                            15.3 ps
+left line read to bank write          14 cycles for each of 12,064     16 cycles   met
+                                      words of nine strips
 scan chains shifted                   16 of 16, 1,090 to 1,096 flops   16          met
                                       each, 17,492 in all
 scan enable pins on the scan_en tree  8,817 of 8,817                   all         met
 control outputs unknown after reset   none from cycle 4                none        met
 SLVT share                            0% at every level                25%         met
-utilization, tile                     59.5% (sign-off), 56.7% placed   58 +/- 2%   met
+utilization, tile                     59.7% (sign-off)                 58 +/- 2%   met
 utilization, writer                   52.0% (sign-off)                 52 +/- 2%   met
 channels between partitions           5.75, 5.75, 5.71 and 3.00 um     10 um       met
 orientations and top pin sides        as specified                                 met
-IR drop, top plus each partition      2.03% and 2.12% with the tile,   2.5%        met
-                                      2.09% and 2.12% with the writer
+IR drop, top plus each partition      2.09% and 2.17% with the tile,   2.5%        met
+                                      2.12% and 2.36% with the writer
 ===================================== ================================ =========== =======
 
-The two optimistic ports are ``u_tile0/left_step`` (budgeted setup slack
-187.5 ps, flat 84.2 ps) and ``u_tile2/right_in[18]`` (226.1 against
-174.4 ps). Before the budgets were derived from flat timing, 1,458 bit
-checks were over, nearly all on the words, the right chain and ``stall``
-(``165d5fe``). The budgets came from the flat timing of the layouts of
-``689c4c5`` and ``28256f6``, and the top's own paths to those pins moved by
-up to 100 ps when the top was laid out again, while its slack stayed
-positive; the item stands in ``signoff/pending`` without a colon.
+The budget correlation failed at two ports on the layouts of ``0b2e555``
+(``u_tile0/left_step`` by 103 ps and ``u_tile2/right_in[18]`` by 52 ps).
+``runs/budgets.rst`` gives the cause, the fix and the port groups before and
+after.
 
 The reset check found ``cost_first`` and ``cost_last`` unknown in the
 first pass; the writer's RTL of ``ae5dc72`` resets them, and none is
@@ -87,26 +82,28 @@ unknown now.
 Bad inputs
 ----------
 
-Every check was seen to refuse a bad input kept in ``tests/cases``.
+Every check was seen to refuse a bad input kept in ``tests/cases``. The
+refusals below are those of the release run.
 
 =============================== ================================== =========================================
 Check                           Bad input                          Refusal
 =============================== ================================== =========================================
-flat timing                     ``flat_tile_no_nets.spef`` for the 94,237 nets without parasitics, exit 1
+flat timing                     ``flat_tile_no_nets.spef`` for the 95,696 nets without parasitics, exit 1
                                 tiles
 budget correlation              ``cvb_tile_loose_budget.sdc``      ``u_tile0/left_step setup budget
-                                (left control inputs with no       437.5 ps, flat 84.2 ps``
+                                (left control inputs with no       496.9 ps, flat 396.7 ps``
                                 delay)
-latency                         ``latency_no_right.hex``           ``LATENCY not measured: no left line
-                                                                   read within 4000 cycles``
+latency                         ``latency_no_right.hex``           ``LATENCY not measured: no bank write
+                                                                   within 4000 cycles of the last input
+                                                                   beat``
 scan shift                      ``scan_break.sed`` ties one writer the trace stops at the open chain, and
-                                flop's scan input low              the shift fails chain 3 (31 errors)
+                                flop's scan input low              the shift fails chain 3 (33 errors)
 scan enable tree                ``scan_enable_break.sed`` ties one ``SE`` pin of the writer "is driven by
                                 SE pin of the writer low           no driver, not from scan_en through
                                                                    buffers"
 scan input fan-out              ``scan_reach_break.sed`` feeds     "scan net scan_in[0] in cvb_writer also
-                                ``scan_in[0]`` into a gate input   reaches ``_15666_/D``"
-reset                           ``reset_x_full_unreset.patch``     ``cost_valid`` unknown from cycle 15
+                                ``scan_in[0]`` into a gate input   reaches ``_15266_/D``"
+reset                           ``reset_x_full_unreset.patch``     ``cost_valid`` unknown from cycle 16
                                 removes the reset of the writer's
                                 full flags
 design figures                  ``figures_signoff``, a top with    ``IR drop VDD, top and cvb_tile
@@ -116,7 +113,7 @@ design figures                  ``figures_signoff``, a top with    ``IR drop VDD
 Not done or unchecked
 ---------------------
 
-The latency was measured with one strip and no back-pressure. The shift
+The latency was measured without back-pressure. The shift
 simulation has no timing, so the lockup latches are proven in order, not
 in time. The reset check covers one reset at start-up, not a reset in
 mid-traffic, which the testbench covers on the RTL.
@@ -134,10 +131,11 @@ and two packets before one left header, and a packet of an unused type is
 dropped between them. One left packet carries four pixels beyond its width.
 ``cost_ready`` is held high throughout.
 
-The netlists are those of the layouts of ``0b2e555`` from the finished
-whole sign-off runs named above, linked with the kit's cell models and
-simulated from unknown values without timing, by the check as committed in
-``5d75599``. The SRAM pins are sampled at the falling edge of the clock.
+The check was first run on the netlists of the layouts of ``0b2e555``, by
+the check as committed in ``5d75599``, and then in the release run of
+``fa0c75f`` on that run's netlists, with the same lines as below. The
+netlists are linked with the kit's cell models and simulated from unknown
+values without timing. The SRAM pins are sampled at the falling edge of the clock.
 
 Each cost SRAM write (chip and write enable high) is paired with the oldest
 left line read (chip enable high, write enable low) that still waits for a

@@ -5,38 +5,21 @@ Hand-off views
 ``cvb_writer`` and ``cvb`` under ``build/handoff/`` from the results of
 ``make signoff``, and ``make handoff-cases`` shows each of its checks
 refusing a bad input. The views below were built by the rule of commit
-``643dee3`` from the layouts of ``0b2e555`` and their sign-off runs (the
-tile's run 8, the writer's run 16 and the top's run 6), and the flat
-reports were made again by the rule of the next commit, which adds the
-scan enable step.
+``fa0c75f`` in its clean release run, from the build that ``make signoff
+SIGNOFF_FLAGS=--release`` had just made in the same fresh clone
+(``runs/make-signoff.rst``). ``make handoff handoff-cases`` took 138 s and
+exited 0. ``build/handoff/sources.txt`` lists the 51 inputs with their
+checksums and the three sign-off verdicts, all ``PASS``.
 
-Inputs of this run
-------------------
-
-The project's build folder was being rebuilt by later runs while the
-hand-off was written.
-The flow results of the tile and the writer were replaced by new layouts,
-the top was being routed again, and the writer's sign-off folder was
-emptied for a new run. ``make handoff`` on that folder stops at its first
-check, as it must::
-
-   handoff layout: FAIL, build/handoff/cvb_tile/cvb_tile.gds is not the layout of
-   build/signoff/cvb_tile/layout/final.def: 159 masters placed a different number of times, ...
-
-The run therefore read the sign-off folders of the three runs above and,
-for the GDS, LEF and Liberty, the copies that the previous hand-off rule
-had taken of the same layouts, given to the rule with
-``FLOW_WORK=<copy>/flow``. Their checksums are those of the previous
-manifest, and the layout check below finds each GDS and LEF equal to the
-signed-off DEF. ``build/handoff/sources.txt`` lists every input with its
-checksum and the three verdicts (``PASS``). The flat reports were made
-again with ``HANDOFF_FLAT`` and ``HANDOFF_LATENCY`` pointing at copies of
-the same flat inputs, after the writer's sign-off folder had been emptied.
+An earlier run of the rule, at ``643dee3``, read the layouts of ``0b2e555``
+from copies, because the project's build folder was being rebuilt at the
+time. Its tables were the same in form, and its figures are not repeated
+here.
 
 What it made
 ------------
 
-The hand-off holds 76 files, 562 MB, each with its sha256 in
+The hand-off holds 76 files, 547 MB, each with its sha256 in
 ``manifest.sha256``, which ``sha256sum -c`` verifies.
 
 =================================== ==========================================================
@@ -59,8 +42,8 @@ File                                Content
 ``sources.txt``                     the inputs, their checksums and the sign-off verdicts
 =================================== ==========================================================
 
-The netlists leave out taps, fill and decap only (22,337 cells in the tile,
-100,342 in the writer, 461,062 in the top). No tie cell was used.
+The netlists leave out taps, fill and decap only (21,965 cells in the tile,
+99,442 in the writer, 458,402 in the top). No tie cell was used.
 
 Constraints
 -----------
@@ -100,27 +83,27 @@ Layout and flat timing
 
 .. code-block:: none
 
-   handoff layout: cvb_tile, ... places 44669 instances as build/signoff/cvb_tile/layout/final.def does,
+   handoff layout: cvb_tile, ... places 44147 instances as build/signoff/cvb_tile/layout/final.def does,
      ... cvb_tile.lef matches its outline and 302 pins, empty cells: none
-   handoff layout: cvb_writer, ... places 123833 instances ..., 890 pins, empty cells: fakeram_256x128
-   handoff layout: cvb, ... places 474820 instances ..., 376 pins, empty cells: fakeram7_64x256, fakeram_256x128
-   flat func slow: setup 32.9 ps (0 failing), hold 36.3 ps (0 failing), 0 nets without parasitics, ...
-   flat func slow: max slew slack 52.62 ps at u_writer/hold6466/Y, 0 violations; max capacitance slack
-     11.31 fF at u_writer/hold6466/Y, 0 violations
-   flat func fast: setup 150.4 ps (0 failing), hold 12.1 ps (0 failing), ...
-   flat func fast: max slew slack 181.00 ps at u_writer/rebuffer2231/A, 0 violations; ...
-   scan enable slow: 17920 SE pins, scan_en to SE 96.8 to 1073.1 ps
-   scan enable fast: 17920 SE pins, scan_en to SE 57.3 to 534.7 ps
-   clock insertion slow: clk to every register and SRAM 385.0 to 531.6 ps, mean 454.7 ps
-   clock insertion fast: clk to every register and SRAM 216.2 to 305.3 ps, mean 256.6 ps
-   LATENCY 14 cycles from the left line read to the bank write, both counted, limit 16
-   budget correlation: 2 port checks over the limit, listed in budget_failures.txt
+   handoff layout: cvb_writer, ... places 122977 instances ..., 890 pins, empty cells: fakeram_256x128
+   handoff layout: cvb, ... places 472907 instances ..., 376 pins, empty cells: fakeram7_64x256, fakeram_256x128
+   flat func slow: setup 36.2 ps (0 failing), hold 24.4 ps (0 failing), 0 nets without parasitics, ...
+   flat func slow: max slew slack 51.77 ps at u_writer/hold4788/Y, 0 violations; max capacitance slack
+     11.27 fF at u_writer/hold4788/Y, 0 violations
+   flat func fast: setup 158.5 ps (0 failing), hold 13.3 ps (0 failing), ...
+   flat func fast: max slew slack 178.76 ps at u_writer/rebuffer2091/A, 0 violations; ...
+   scan enable slow: 17920 SE pins, scan_en to SE 45.4 to 1180.1 ps
+   scan enable fast: 17920 SE pins, scan_en to SE 28.9 to 603.6 ps
+   clock insertion slow: clk to every register and SRAM 379.6 to 539.7 ps, mean 455.8 ps
+   clock insertion fast: clk to every register and SRAM 219.0 to 301.0 ps, mean 259.8 ps
+   LATENCY largest 14 cycles, smallest 14 cycles, limit 16, the read and write cycles both counted
+   budget correlation: 0 port checks over the limit, listed in budget_failures.txt
 
 The summary of ``scripts/flat_timing.tcl`` holds setup and hold alone, so
 the hand-off adds ``scripts/flat_limits.tcl``, which reads the same inputs
 and constraints and fails on any pin over its slew or capacitance limit.
-The flat timing itself is copied from the last ``make checks``, not run
-again.
+The flat timing itself is copied from the ``make checks`` of the same
+release run, not run again.
 
 Bad inputs
 ----------
@@ -128,8 +111,8 @@ Bad inputs
 =============================== ========================================== ===========================================
 Check                           Bad input                                  Refusal
 =============================== ========================================== ===========================================
-SDC read-back                   ``handoff_sdc_budget.sed``, the tile's     ``stall setup is 88.55 ps under the
-                                ``stall`` input delay raised to 900 ps     committed constraints and 16.02 ps from``
+SDC read-back                   ``handoff_sdc_budget.sed``, the tile's     ``stall setup is 116.67 ps under the
+                                ``stall`` input delay raised to 900 ps     committed constraints and 30.29 ps from``
                                                                            the written file
 SDC read-back                   ``handoff_sdc_source.sed``, the sign-off   ``still uses source``
                                 procedures sourced again
@@ -137,8 +120,8 @@ top GDS merge                   ``handoff_top_unmerged.gds``, the top      ``pla
                                 placing empty partition cells              the partitions' GDS was not merged``
 GDS against sign-off            the writer's GDS against                   ``is not the layout of
                                 ``floorplan_writer_bad.def``               tests/cases/floorplan_writer_bad.def``
-flat limits                     ``flat_tight_slew.sdc``, a transition      ``max slew slack -262.38 ps ...,
-                                limit of 5 ps                              482511 violations``
+flat limits                     ``flat_tight_slew.sdc``, a transition      ``max slew slack -263.23 ps ...,
+                                limit of 5 ps                              487929 violations``
 sign-off verdicts               ``figures_signoff``, reports without a     ``the sign-off verdict of cvb_tile ...
                                 verdict                                    is None, not PASS``
 =============================== ========================================== ===========================================
@@ -157,3 +140,4 @@ Not included or not checked
 - The written SDC holds numbers for this layout's clock tree. A new layout
   needs a new hand-off.
 - ``make handoff`` is run after ``make signoff``, which does not call it.
+  In the release it ran as a second command in the same clone.
