@@ -122,9 +122,10 @@ handoff-manifest:
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/manifest.sha256) files, $$(du -shL $(HANDOFF_DIR) | cut -f1), in $(HANDOFF_DIR)"
 
 # The hand-off's own checks on bad inputs, which each must refuse: a written
-# SDC with one budget moved or with the helper sourced again, a top GDS
-# without the partitions' layout, a GDS against a layout that is not its own,
-# a transition limit that no net meets and sign-off reports without a verdict.
+# SDC with one budget moved or with sign-off's SDC procedures sourced again,
+# a top GDS without the partitions' layout, a GDS against a layout that is
+# not its own, a transition limit that no net meets and sign-off reports
+# without a verdict.
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 handoff_case_sdc = $(HANDOFF_WORK)/cvb_tile/cvb_tile_func_slow
 

@@ -1,2 +1,2 @@
-# the helper that computes the arrivals sourced again
+# sign-off's SDC procedures, which compute the arrivals, sourced again
 1i source /opt/signoff/sdc.tcl
