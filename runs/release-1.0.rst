@@ -18,8 +18,9 @@ Command           ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
 Wall time         2,819 s (47 min), exit 0
 Hand-off          ``make handoff handoff-cases`` in the same clone, 138 s,
                   exit 0
-CI                ``.ci/run`` on a fresh clone of ``f7df4fe``, empty home
-                  folder, 18 passed, 0 failed, 1,235 s
+CI                ``.ci/run`` on a fresh clone with an empty home folder,
+                  18 passed, 0 failed: at ``f7df4fe`` in 1,235 s and at
+                  ``f0b82b2`` in 1,037 s
 ================= ==========================================================
 
 .. code-block:: none
@@ -73,5 +74,6 @@ Not run or not checked
 - The latency of every word was measured without back-pressure.
 - Mutants were drawn at sign-off's default seed only. Two survive at each
   level, and each was examined (``runs/mutants.rst``).
-- CI ran on ``f7df4fe``. The commits after it change records, documents and
-  the top's recorded power only.
+- CI ran on ``f7df4fe`` and on ``f0b82b2``. The commit after ``f0b82b2``
+  changes two comments in the hand-off's rules and bad inputs, and
+  ``make handoff-cases`` passed after it.
