@@ -90,9 +90,8 @@ Commit      Wall time Failure                                              Fix
 Not run or not checked
 ----------------------
 
-- CI ran on a fresh clone of ``f7df4fe`` with an empty home folder and
-  passed 18 of 18 steps in 1,235 s. The commits after it change only run
-  records, documents and the top's recorded power.
+- CI ran on fresh clones with an empty home folder and passed 18 of 18
+  steps, at ``f7df4fe`` in 1,235 s and at ``f0b82b2`` in 1,037 s.
 - Sign-off's DRC ran on its sample of windows, and no metal fill was added.
 - The SRAMs have typical views only and no layout, so every figure through
   an SRAM is an estimate.
