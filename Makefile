@@ -34,6 +34,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call content_stamp,equiv-$(level),tools/e
 
 -include flow/flow.mk
 -include flow/cvb/cvb.mk
+include eco/eco.mk
 include tools/tools.mk
 -include scripts/checks.mk
 
