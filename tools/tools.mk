@@ -79,3 +79,21 @@ tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# synthesis of the ECO's patched tile, with the script, libraries and
+# constraints of release 1.0
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+$(ECO_SYNTH_DIR)/cvb_tile/cvb_tile.v: $(STAMP_DIR)/synth-cvb_tile.sha $(ECO_DIR)/source.done
+	rm -rf $(ECO_SYNTH_DIR)/cvb_tile
+	mkdir -p $(ECO_SYNTH_DIR)/cvb_tile
+	cp constraints/cvb_tile_func.sdc $(ECO_SYNTH_DIR)/cvb_tile/cvb_tile.sdc
+	cp constraints/cvb_tile_ports.sdc $(ECO_SYNTH_DIR)/cvb_tile/
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(TOOL_THREADS) \
+	gatesyn tools/synth.tcl cvb_tile $(ECO_SYNTH_DIR)/cvb_tile/cvb_tile.sdc $(ECO_SYNTH_DIR)/cvb_tile \
+		$(call eco_rtl_files,cvb_tile) > $(ECO_SYNTH_DIR)/cvb_tile/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH_DIR)/cvb_tile/synth.log; exit 1; }
+	grep -E 'FLOW-04[012]|PROOF-001' $(ECO_SYNTH_DIR)/cvb_tile/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/cvb_tile/cvb_tile.v
