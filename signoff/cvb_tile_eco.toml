@@ -1,0 +1,93 @@
+include = "signoff/cvb_tile.limits.toml"
+design = "build/eco/designs/cvb_tile.json"
+
+# the line and cost SRAMs of the rest of the design, which the bench
+# simulates around the tile
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[files]
+synth = "build/eco/synth/cvb_tile/cvb_tile.v"
+def = "build/flow/cvb_tile/results/asap7/cvb_tile/eco/6_final.def"
+gds = "build/flow/cvb_tile/results/asap7/cvb_tile/eco/6_final.gds"
+
+# release 1.0's routed tile, which the ECO changes only in the cost registers' cones
+[frozen]
+start = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# port budgets, as derived in the constraints
+[[timing.port]]
+name = ["left_step", "left_valid", "left_last"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["left_*"]
+input_ns = [0.0, 0.23]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["config_*", "scan_en"]
+input_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["right_in*"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["right_out*"]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = ["stall"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["word_*"]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5645]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.12]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.09]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cvb_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cvb_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment ends on a lockup latch that holds its last bit for half a cycle into the next segment"
