@@ -82,7 +82,6 @@ tools-present:
 
 # synthesis of the ECO's patched tile, with the script, libraries and
 # constraints of release 1.0
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
 $(ECO_SYNTH_DIR)/cvb_tile/cvb_tile.v: $(STAMP_DIR)/synth-cvb_tile.sha $(ECO_DIR)/source.done
 	rm -rf $(ECO_SYNTH_DIR)/cvb_tile
