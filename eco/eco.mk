@@ -4,6 +4,7 @@ ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCH := eco/cost-clamp.patch
 ECO_TREE := rtl tb models designs doc
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
 $(eval $(call content_stamp,eco-source,$(ECO_PATCH) scripts/eco_designs.py $(wildcard $(ECO_TREE:%=%/*))))
 
@@ -20,3 +21,79 @@ $(ECO_DIR)/source.done: $(STAMP_DIR)/eco-source.sha
 
 # the patched RTL of a level, as its patched design file lists it
 eco_rtl_files = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' < $(ECO_DIR)/designs/$(1).json)
+
+# The patch of the tile: the cones of the registers whose next state changed,
+# copied from the resynthesized netlist into release 1.0's routed netlist.
+ECO_TILE_DIR := $(ECO_DIR)/cvb_tile
+ECO_TILE_RELEASE := $(call flow_results,cvb_tile)
+ECO_TILE_RESULTS := $(FLOW_WORK)/cvb_tile/results/asap7/cvb_tile/eco
+ECO_CELL_LIBS := $(foreach group,SIMPLE AO OA INVBUF SEQ,$(foreach vt,RVT LVT, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+$(ECO_TILE_DIR)/patch.tcl: $(ECO_SYNTH_DIR)/cvb_tile/cvb_tile.v $(ECO_TILE_RELEASE)/6_final.v scripts/eco_cones.py
+	mkdir -p $(ECO_TILE_DIR)
+	python3 scripts/eco_cones.py cvb_tile $(ECO_TILE_RELEASE)/6_final.v $(ECO_TILE_RELEASE)/6_final.def \
+		$(ECO_SYNTH_DIR)/cvb_tile/cvb_tile.v \
+		$@.new $(ECO_TILE_DIR)/cones.txt $(ECO_CELL_LIBS)
+	mv $@.new $@
+
+# The ECO stage on release 1.0's routed tile, as flow variant eco: the patch,
+# placement of the new cells only, routes of the touched nets, fill, then the
+# flow's own final report and GDS.
+# Release 1.0's hold stands as signed off, so the repair after the ECO's
+# routes works to a hold margin just under zero. At the flow's 10 ps it
+# padded 250 untouched endpoints with 217 buffers.
+eco_tile_make = $(call flow_make,cvb_tile,$(OPENROAD_EXE)) FLOW_VARIANT=eco ROUTED_HOLD_MARGIN=-0.01
+
+.PHONY: eco-cvb_tile views-eco-cvb_tile
+eco-cvb_tile: $(ECO_TILE_DIR)/patch.tcl
+	test -f $(ECO_TILE_RELEASE)/6_final.odb -a -f $(ECO_TILE_RELEASE)/6_final.spef
+	rm -rf $(ECO_TILE_RESULTS) $(FLOW_WORK)/cvb_tile/logs/asap7/cvb_tile/eco $(FLOW_WORK)/cvb_tile/reports/asap7/cvb_tile/eco
+	mkdir -p $(ECO_TILE_RESULTS)
+	cp $(ECO_TILE_RELEASE)/6_final.odb $(ECO_TILE_RESULTS)/6_0_release.odb
+	cp $(ECO_TILE_RELEASE)/6_final.sdc $(ECO_TILE_RESULTS)/6_0_release.sdc
+	$(eco_tile_make) run RUN_SCRIPT=$(abspath flow/scripts/eco_tile.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_PATCH=$(abspath $(ECO_TILE_DIR)/patch.tcl) ECO_RELEASE_SPEF=$(ECO_TILE_RELEASE)/6_final.spef
+	cp $(ECO_TILE_RESULTS)/6_0_release.sdc $(ECO_TILE_RESULTS)/6_1_fill.sdc
+	cp $(ECO_TILE_RESULTS)/6_0_release.sdc $(ECO_TILE_RESULTS)/6_final.sdc
+	$(eco_tile_make) do-6_report
+	$(eco_tile_make) do-gds
+
+# the ECO tile's views for the top, each corner in a session of its own, with
+# release 1.0's writer views beside them
+ECO_VIEWS := $(FLOW_WORK)/abstract-eco
+
+views-eco-cvb_tile:
+	test -f $(ECO_TILE_RESULTS)/6_final.odb -a -f $(ECO_TILE_RESULTS)/6_final.spef
+	rm -rf $(ECO_VIEWS)/cvb_tile
+	mkdir -p $(ECO_VIEWS)/cvb_tile
+	ln -sfn ../abstract/cvb_writer $(ECO_VIEWS)/cvb_writer
+	for sdc in cvb_tile_func.sdc cvb_tile_ports.sdc; do \
+		sed '/^set_driving_cell/d' constraints/$$sdc > $(ECO_VIEWS)/cvb_tile/$$sdc; \
+	done
+	echo $(ECO_TILE_RESULTS)/6_final.odb > $(ECO_VIEWS)/cvb_tile/source.txt
+	$(eco_tile_make) run RUN_SCRIPT=$(abspath flow/scripts/abstract_lef.tcl) \
+		RUN_LOG_NAME_STEM=views_lef ABSTRACT_DIR=$(ECO_VIEWS)/cvb_tile ABSTRACT_DATABASE=$(ECO_TILE_RESULTS)/6_final.odb
+	for corner in slow typical fast; do \
+		$(eco_tile_make) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+			VIEW_SDC=$(ECO_VIEWS)/cvb_tile/cvb_tile_func.sdc VIEW_DIR=$(ECO_VIEWS)/cvb_tile || exit 1; \
+	done
+	cmp $(ECO_VIEWS)/cvb_tile/cvb_tile.lef $(ABSTRACT_WORK)/cvb_tile/cvb_tile.lef
+
+# The top is not placed or routed again. Release 1.0's filled database is
+# reported again as flow variant eco against the ECO tile's views, and its
+# GDS is merged with the ECO tile's GDS.
+ECO_TOP_RESULTS := $(TOP_WORK)/results/asap7/cvb/eco
+ECO_TOP_GDS := $(ECO_TILE_RESULTS)/6_final.gds $(call flow_results,cvb_writer)/6_final.gds
+eco_top_make = $(top_make) OPENROAD_EXE=$(OPENROAD_EXE) FLOW_VARIANT=eco PARTITION_VIEWS=$(ECO_VIEWS) \
+	ADDITIONAL_GDS='$(abspath $(ECO_TOP_GDS))'
+
+.PHONY: eco-cvb
+eco-cvb:
+	test -f $(TOP_RESULTS)/6_1_fill.odb -a -f $(ECO_VIEWS)/cvb_tile/cvb_tile_slow.lib
+	rm -rf $(ECO_TOP_RESULTS) $(TOP_WORK)/logs/asap7/cvb/eco $(TOP_WORK)/reports/asap7/cvb/eco
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/
+	$(eco_top_make) do-6_report
+	$(eco_top_make) do-gds

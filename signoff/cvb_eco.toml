@@ -8,7 +8,7 @@ gds = "build/flow/cvb/results/asap7/cvb/eco/6_final.gds"
 
 # release 1.0's routed top, which takes the ECO's tile views and GDS as they are
 [frozen]
-start = "build/flow/cvb/results/asap7/cvb/base/6_final.odb"
+start = "build/flow/cvb/results/asap7/cvb/base/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 

@@ -18,7 +18,7 @@ gds = "build/flow/cvb_tile/results/asap7/cvb_tile/eco/6_final.gds"
 
 # release 1.0's routed tile, which the ECO changes only in the cost registers' cones
 [frozen]
-start = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.odb"
+start = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # port budgets, as derived in the constraints
