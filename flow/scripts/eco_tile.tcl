@@ -109,9 +109,6 @@ foreach inst $new_cells {
   }
 }
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 puts "ECO: [llength $new_cells] cells placed, [llength $touched] nets to route"
 
@@ -129,8 +126,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing
 
 write_db $::env(RESULTS_DIR)/6_0_routed.odb
 
-# Repair on extracted wires with every cell of release 1.0 held, so that
-# only the new cells are resized and buffers split the loads that they add.
+# Repair on extracted wires with every cell of release 1.0 held in size and
+# place, so that only the new cells are resized and buffers split the loads
+# that they add.
 foreach inst $held {
   $inst setDoNotTouch 1
 }
@@ -143,6 +141,9 @@ foreach inst $held {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 set touched_file [open $::env(REPORTS_DIR)/eco_touched_nets.txt w]
 puts $touched_file [join $touched "\n"]
