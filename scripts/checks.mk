@@ -1,18 +1,31 @@
 include tools/checks.mk
+include scripts/releases.mk
 
-CHECK_DIR := build/checks
+# release 1.0 unless CHECK_RELEASE names another
+CHECK_RELEASE ?= 1.0
+$(call release_known,$(CHECK_RELEASE))
+CHECK_DIR := $(call release_checks,$(CHECK_RELEASE))
 FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 export FLOW_HOME ?= /opt/orfs/flow
 
+# each level's sign-off run and layout variant, and the partitions' views
+CHECK_SETTINGS := CHECK_VIEWS=$(call release_views,$(CHECK_RELEASE)) \
+	$(foreach level,cvb_tile cvb_writer cvb,CHECK_SIGNOFF_$(level)=$(call release_signoff,$(CHECK_RELEASE),$(level)) \
+		CHECK_VARIANT_$(level)=$(call release_variant,$(CHECK_RELEASE),$(level)))
+
+# the reset check of release 1.1 reads the ECO's patched sources
+CHECK_SOURCES := $(if $(filter 1.1,$(CHECK_RELEASE)),eco-source)
+
 .PHONY: checks check-cases
-checks: check-flat-timing check-budgets check-latency check-scan check-reset check-figures
-check-cases: check-flat-timing-cases check-budgets-cases check-latency-cases check-scan-cases check-reset-cases check-figures-cases
+checks: $(CHECK_SOURCES) check-flat-timing check-budgets check-latency check-scan check-reset check-figures
+check-cases: $(CHECK_SOURCES) check-flat-timing-cases check-budgets-cases check-latency-cases check-scan-cases \
+	check-reset-cases check-figures-cases
 
 # flat timing of the top with every partition, in both modes at both corners
 .PHONY: check-flat-inputs check-flat-timing check-flat-timing-cases
 check-flat-inputs:
-	scripts/flat_inputs.sh $(FLAT_DIR)
+	$(CHECK_SETTINGS) scripts/flat_inputs.sh $(FLAT_DIR)
 
 check-flat-timing: check-flat-inputs
 	status=0; \
@@ -175,16 +188,19 @@ check-latency-cases: check-flat-inputs check-cell-models
 
 # RTL from unknown values: no control output unknown once reset has acted
 RESET_DIR := $(CHECK_DIR)/reset
-rtl_files_of = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' < designs/$(1).json)
+RESET_SOURCE := $(call release_source,$(CHECK_RELEASE))
+RESET_DESIGN := $(call release_design,$(CHECK_RELEASE),cvb)
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' < $(1))
 
 .PHONY: check-reset check-reset-cases check-figures-cases
-check-reset:
+check-reset: $(RESET_DESIGN)
 	rm -rf $(RESET_DIR)
 	mkdir -p $(RESET_DIR)
-	cp -r rtl models $(RESET_DIR)/
+	cp -r $(RESET_SOURCE)/rtl $(RESET_SOURCE)/models $(RESET_DIR)/
 	$(if $(RESET_PATCH),patch -d $(RESET_DIR) -p1 < $(RESET_PATCH))
 	cp $(LATENCY_STREAM) $(RESET_DIR)/stream.hex
-	cd $(RESET_DIR) && $(CHECK_SIMULATOR) $(call rtl_files_of,cvb) models/*.sv $(abspath scripts/reset_x_tb.sv) \
+	cd $(RESET_DIR) && $(CHECK_SIMULATOR) $(patsubst $(RESET_SOURCE)/%,%,$(call design_files,$(RESET_DESIGN))) \
+		models/*.sv $(abspath scripts/reset_x_tb.sv) \
 		$(call check_sim_top,reset_x_tb) +beats=$$(wc -l < stream.hex) > reset.log 2>&1 \
 		|| { grep -v warning reset.log | tail -20; exit 1; }
 	grep '^RESET' $(RESET_DIR)/reset.log
@@ -199,11 +215,11 @@ check-reset-cases:
 # SLVT share, utilization, channels, orientations, pin sides and IR drop
 .PHONY: check-figures check-figures-cases
 check-figures: check-flat-inputs
-	python3 scripts/design_figures.py $(FLAT_DIR)/netlists.f build/signoff
+	$(CHECK_SETTINGS) python3 scripts/design_figures.py $(FLAT_DIR)/netlists.f
 
 # A top whose VDD drop leaves the tile 0.3% must be refused.
 check-figures-cases: check-flat-inputs
-	! python3 scripts/design_figures.py $(FLAT_DIR)/netlists.f tests/cases/figures_signoff \
+	! $(CHECK_SETTINGS) python3 scripts/design_figures.py $(FLAT_DIR)/netlists.f tests/cases/figures_signoff \
 		> $(CHECK_DIR)/figures-bad.txt
 	grep -E '^IR drop VDD, top and cvb_tile .* MISSED' $(CHECK_DIR)/figures-bad.txt
 	@echo "design figures refused tests/cases/figures_signoff"

@@ -18,7 +18,9 @@ PIN_SIDES = [(r"feat_.*", "west"), (r"cost_.*", "east"), (r"clk|rst_n|scan_.*", 
 
 flow = "build/flow"
 platform = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
-netlist_list, signoff = sys.argv[1], sys.argv[2]
+views = os.environ.get("CHECK_VIEWS", f"{flow}/abstract")
+netlist_list = sys.argv[1]
+signoff_runs = sys.argv[2] if len(sys.argv) > 2 else None
 rows = []
 misses = []
 
@@ -34,8 +36,17 @@ def record(figure, value, target, met):
         misses.append(figure)
 
 
+# Each level's sign-off run and layout variant are release 1.0's unless
+# CHECK_SIGNOFF_<level> and CHECK_VARIANT_<level> are set. A folder given
+# after the netlists replaces the sign-off runs with its own, one per level.
+def signoff_report(level):
+    if signoff_runs:
+        return f"{signoff_runs}/{level}/report.json"
+    return os.environ.get(f"CHECK_SIGNOFF_{level}", f"build/signoff/{level}") + "/report.json"
+
+
 def layout(level):
-    base = f"{flow}/{level}/results/asap7/{level}/base"
+    base = f"{flow}/{level}/results/asap7/{level}/" + os.environ.get(f"CHECK_VARIANT_{level}", "base")
     for stage, name in (("routed", "6_final.def"), ("placed", "3_place.def")):
         if os.path.exists(f"{base}/{name}"):
             return stage, f"{base}/{name}"
@@ -60,7 +71,7 @@ for path in netlists:
 
 lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 lefs += [f"{platform}/lef/fakeram7_64x256.lef", f"{platform}/lef/fakeram_256x128.lef"]
-lefs += glob.glob(f"{flow}/abstract/*/*.lef")
+lefs += glob.glob(f"{views}/*/*.lef")
 sizes, classes, _ = read_lefs(lefs)
 site_height = {}
 for match in re.finditer(r"^SITE (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(lefs[0]).read(), re.M | re.S):
@@ -89,7 +100,7 @@ for level, target in UTILIZATION.items():
     core = (x2 - x1) * (y2 - y1)
     utilization = 100.0 * area / core
     try:
-        utilization = json.load(open(f"{signoff}/{level}/report.json"))["figures"]["utilisation_pct"]
+        utilization = json.load(open(signoff_report(level)))["figures"]["utilisation_pct"]
         stage = "sign-off"
     except (OSError, KeyError, ValueError, TypeError):
         pass
@@ -155,7 +166,7 @@ record("top pins on their edges", f"{len(wrong)} wrong" + (f" ({', '.join(wrong[
 # static IR drop of the top plus each partition, by rail
 drops = {}
 for level in ("cvb", "cvb_tile", "cvb_writer"):
-    report = f"{signoff}/{level}/report.json"
+    report = signoff_report(level)
     try:
         items = json.load(open(report))["checks"]["ir"]["items"]
     except (OSError, KeyError, ValueError, TypeError):

@@ -9,8 +9,12 @@ inputs=$out/inputs.tcl
 : > $inputs.new
 
 for level in cvb_tile cvb_writer cvb; do
-  results=$flow/$level/results/asap7/$level/base
-  signoff=build/signoff/$level
+  # the level's layout variant and sign-off run, release 1.0's unless
+  # CHECK_VARIANT_<level> and CHECK_SIGNOFF_<level> are set
+  variant_setting=CHECK_VARIANT_$level
+  signoff_setting=CHECK_SIGNOFF_$level
+  results=$flow/$level/results/asap7/$level/${!variant_setting:-base}
+  signoff=${!signoff_setting:-build/signoff/$level}
 
   if [ -f $results/6_final.odb ]; then
     # sign-off's extraction, when its run on this level has finished
@@ -44,7 +48,8 @@ for level in cvb_tile cvb_writer cvb; do
   # estimate is written by openroad from the placed DEF.
   blocks=""
   if [ $level = cvb ]; then
-    blocks="$flow/abstract/cvb_tile/cvb_tile.lef $flow/abstract/cvb_writer/cvb_writer.lef"
+    views=${CHECK_VIEWS:-$flow/abstract}
+    blocks="$views/cvb_tile/cvb_tile.lef $views/cvb_writer/cvb_writer.lef"
   fi
   cat > $out/$level.export.tcl <<TCL
 read_lef $platform/lef/asap7_tech_1x_201209.lef
