@@ -1,21 +1,34 @@
 include tools/checks.mk
+include scripts/releases.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff-work
+# Release 1.1 unless HANDOFF_RELEASE names another. Release 1.0's hand-off
+# is kept in folders of its own.
+HANDOFF_RELEASE ?= 1.1
+$(call release_known,$(HANDOFF_RELEASE))
+HANDOFF_TITLE := $(RELEASE_TITLE_$(HANDOFF_RELEASE))
+HANDOFF_DIR := build/handoff$(if $(filter 1.0,$(HANDOFF_RELEASE)),-1.0)
+HANDOFF_WORK := build/handoff-work$(if $(filter 1.0,$(HANDOFF_RELEASE)),-1.0)
+
+# each level's layout, views and sign-off run, and the checks, of the release
+handoff_results = $(call release_results,$(HANDOFF_RELEASE),$(1))
+handoff_signoff = $(call release_signoff,$(HANDOFF_RELEASE),$(1))
+HANDOFF_ABSTRACT := $(call release_views,$(HANDOFF_RELEASE))
+HANDOFF_CHECKS := $(call release_checks,$(HANDOFF_RELEASE))
+
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_FLAT := build/checks/flat
+HANDOFF_FLAT := $(HANDOFF_CHECKS)/flat
 HANDOFF_FLAT_RUNS := func_slow func_fast shift_slow shift_fast
-HANDOFF_LATENCY := build/checks/latency/latency.log
+HANDOFF_LATENCY := $(HANDOFF_CHECKS)/latency/latency.log
 
 # sign-off names its corners after the kit's libraries
 signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-handoff_level_inputs = $(call flow_results,$(1))/6_final.gds $(ABSTRACT_WORK)/$(1)/$(1).lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(ABSTRACT_WORK)/$(1)/$(1)_$(corner).lib \
-		build/signoff/$(1)/parasitics/$(call signoff_corner,$(corner)).spef) \
-	build/signoff/$(1)/report.json build/signoff/$(1)/layout/final.def \
+handoff_level_inputs = $(call handoff_results,$(1))/6_final.gds $(HANDOFF_ABSTRACT)/$(1)/$(1).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ABSTRACT)/$(1)/$(1)_$(corner).lib \
+		$(call handoff_signoff,$(1))/parasitics/$(call signoff_corner,$(corner)).spef) \
+	$(call handoff_signoff,$(1))/report.json $(call handoff_signoff,$(1))/layout/final.def \
 	$(foreach sdc,$(HANDOFF_MODES) ports,constraints/$(1)_$(sdc).sdc)
 
 HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(call handoff_level_inputs,$(level))) \
@@ -23,9 +36,10 @@ HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(call handoff_level_inputs,$(level))
 	$(HANDOFF_LATENCY) \
 	$(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(run).summary $(HANDOFF_FLAT)/$(run).paths)
 
-# Hand-off views of every level from the build of 'make signoff', the tables
-# of budgets and pins, and the flat timing, with a manifest. The partitions
-# go first, since the top's constraints are timed against their views.
+# Hand-off views of every level of the release, from its layouts and sign-off
+# runs, the tables of budgets and pins, and the flat timing of its checks,
+# with a manifest. The partitions go first, since the top's constraints are
+# timed against their views.
 .PHONY: handoff handoff-sources handoff-tables handoff-flat handoff-manifest
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -37,7 +51,8 @@ handoff:
 
 handoff-sources:
 	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/handoff_sources.py $(HANDOFF_DIR)/sources.txt build/signoff "$(LEVELS)" $(HANDOFF_INPUTS)
+	python3 scripts/handoff_sources.py $(HANDOFF_DIR)/sources.txt "$(HANDOFF_TITLE)" \
+		"$(foreach level,$(LEVELS),$(call handoff_signoff,$(level)))" $(HANDOFF_INPUTS)
 
 # GDS, LEF, Liberty, netlists and SPEF of one level, then the constraints of
 # each mode and corner written by the timer and read back in a fresh session
@@ -46,14 +61,14 @@ define handoff_level_rule
 handoff-$(1):
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
-	cp $(call flow_results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(ABSTRACT_WORK)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(ABSTRACT_WORK)/$(1)/$(1)_$(corner).lib) \
+	cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(HANDOFF_ABSTRACT)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ABSTRACT)/$(1)/$(1)_$(corner).lib) \
 		$(HANDOFF_DIR)/$(1)/
 	python3 scripts/handoff_layout.py $(1) $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef \
-		build/signoff/$(1)/layout/final.def
-	$(foreach corner,$(HANDOFF_CORNERS),cp build/signoff/$(1)/parasitics/$(call signoff_corner,$(corner)).spef \
+		$(call handoff_signoff,$(1))/layout/final.def
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_signoff,$(1))/parasitics/$(call signoff_corner,$(corner)).spef \
 		$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef &&) true
-	HANDOFF_LEVEL=$(1) HANDOFF_DEF=build/signoff/$(1)/layout/final.def HANDOFF_VIEWS=$(HANDOFF_DIR) \
+	HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(call handoff_signoff,$(1))/layout/final.def HANDOFF_VIEWS=$(HANDOFF_DIR) \
 		HANDOFF_OUT=$(HANDOFF_DIR)/$(1) $(CHECK_TIMER) scripts/handoff_netlist.tcl \
 		> $(HANDOFF_WORK)/$(1)/netlist.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1)/netlist.log; exit 1; }
 	grep '^handoff netlist' $(HANDOFF_WORK)/$(1)/netlist.log
@@ -61,7 +76,8 @@ handoff-$(1):
 		for corner in $(HANDOFF_CORNERS); do \
 			run=$(1)_$$$${mode}_$$$$corner; \
 			export HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_VIEWS=$(HANDOFF_DIR) \
-				HANDOFF_DEF=build/signoff/$(1)/layout/final.def HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef \
+				HANDOFF_DEF=$(call handoff_signoff,$(1))/layout/final.def \
+				HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef \
 				HANDOFF_SDC=constraints/$(1)_$$$$mode.sdc HANDOFF_OUT=$(HANDOFF_WORK)/$(1)/$$$$run.sdc; \
 			$(CHECK_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$$$run.log 2>&1 \
 				|| { tail -5 $(HANDOFF_WORK)/$(1)/$$$$run.log; exit 1; }; \
@@ -78,8 +94,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level_rule,$(level))))
 # budgets of every port from the constraints, and the pins from the routed DEFs
 handoff-tables:
 	python3 scripts/handoff_budgets.py constraints $(HANDOFF_DIR)/budgets.tsv \
-		$(foreach level,cvb_tile cvb_writer cvb,build/signoff/$(level)/layout/final.def)
-	python3 scripts/handoff_pins.py $(foreach level,cvb cvb_tile cvb_writer,build/signoff/$(level)/layout/final.def) \
+		$(foreach level,cvb_tile cvb_writer cvb,$(call handoff_signoff,$(level))/layout/final.def)
+	python3 scripts/handoff_pins.py $(foreach level,cvb cvb_tile cvb_writer,$(call handoff_signoff,$(level))/layout/final.def) \
 		$(HANDOFF_DIR)/pins.tsv $(HANDOFF_DIR)/pins_summary.tsv
 
 # Flat timing as the checks left it, with the slew and capacitance limits,
@@ -115,11 +131,13 @@ handoff-flat:
 		"listed in budget_failures.txt" >> $(HANDOFF_DIR)/flat/summary.txt
 	cat $(HANDOFF_DIR)/flat/summary.txt
 
-# a sha256 of every file, which 'sha256sum -c manifest.sha256' verifies
+# the release, then a sha256 of every file, which 'sha256sum -c manifest.sha256' verifies
 handoff-manifest:
-	cd $(HANDOFF_DIR) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
+	cd $(HANDOFF_DIR) && { echo "# $(HANDOFF_TITLE)"; find . -type f ! -name manifest.sha256 | sort | xargs sha256sum; } \
+		> manifest.sha256
 	cd $(HANDOFF_DIR) && sha256sum --quiet -c manifest.sha256
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/manifest.sha256) files, $$(du -shL $(HANDOFF_DIR) | cut -f1), in $(HANDOFF_DIR)"
+	@echo "handoff: $$(grep -vc '^#' $(HANDOFF_DIR)/manifest.sha256) files, $$(du -shL $(HANDOFF_DIR) | cut -f1)," \
+		"in $(HANDOFF_DIR), $(HANDOFF_TITLE)"
 
 # The hand-off's own checks on bad inputs, which each must refuse: a written
 # SDC with one budget moved or with sign-off's SDC procedures sourced again,
@@ -139,14 +157,15 @@ handoff-cases:
 		! cmp -s $(handoff_case_sdc).sdc $(HANDOFF_CASES)/$${case%%:*}.sdc && \
 		cp $(handoff_case_sdc).sdc.slacks $(HANDOFF_CASES)/$${case%%:*}.sdc.slacks && \
 		! HANDOFF_LEVEL=cvb_tile HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_VIEWS=$(HANDOFF_DIR) \
-			HANDOFF_DEF=build/signoff/cvb_tile/layout/final.def HANDOFF_SPEF=$(HANDOFF_DIR)/cvb_tile/cvb_tile_slow.spef \
+			HANDOFF_DEF=$(call handoff_signoff,cvb_tile)/layout/final.def \
+			HANDOFF_SPEF=$(HANDOFF_DIR)/cvb_tile/cvb_tile_slow.spef \
 			HANDOFF_OUT=$(HANDOFF_CASES)/$${case%%:*}.sdc $(CHECK_TIMER) scripts/handoff_sdc_check.tcl \
 			> $(HANDOFF_CASES)/$${case%%:*}.log 2>&1 && \
 		grep "handoff sdc check: .*$${case#*:}" $(HANDOFF_CASES)/$${case%%:*}.log | head -3 && \
 		echo "the SDC check refused tests/cases/$${case%%:*}.sed" || exit 1; \
 	done
 	! python3 scripts/handoff_layout.py cvb tests/cases/handoff_top_unmerged.gds $(HANDOFF_DIR)/cvb/cvb.lef \
-		build/signoff/cvb/layout/final.def > $(HANDOFF_CASES)/unmerged.txt
+		$(call handoff_signoff,cvb)/layout/final.def > $(HANDOFF_CASES)/unmerged.txt
 	grep 'was not merged' $(HANDOFF_CASES)/unmerged.txt
 	@echo "the layout check refused tests/cases/handoff_top_unmerged.gds"
 	! python3 scripts/handoff_layout.py cvb_writer $(HANDOFF_DIR)/cvb_writer/cvb_writer.gds \
@@ -157,7 +176,7 @@ handoff-cases:
 		CHECK_INPUTS=$(HANDOFF_FLAT)/inputs.tcl $(CHECK_TIMER) scripts/flat_limits.tcl > $(HANDOFF_CASES)/limits.log 2>&1
 	grep -E 'max slew slack -[0-9.]+ ps at .*, [1-9][0-9]* violations' $(HANDOFF_CASES)/limits.log
 	@echo "the flat limits refused tests/cases/flat_tight_slew.sdc"
-	! python3 scripts/handoff_sources.py $(HANDOFF_CASES)/sources.txt tests/cases/figures_signoff "$(LEVELS)" \
-		> $(HANDOFF_CASES)/sources.log
+	! python3 scripts/handoff_sources.py $(HANDOFF_CASES)/sources.txt "$(HANDOFF_TITLE)" \
+		"$(addprefix tests/cases/figures_signoff/,$(LEVELS))" > $(HANDOFF_CASES)/sources.log
 	grep 'verdict of .* is None, not PASS' $(HANDOFF_CASES)/sources.log
 	@echo "the hand-off refused the sign-off reports of tests/cases/figures_signoff"
