@@ -12,5 +12,7 @@ release_results = build/flow/$(2)/results/asap7/$(2)/$(call release_variant,$(1)
 release_signoff = build/signoff/$(2)$(if $(filter eco,$(call release_variant,$(1),$(2))),_eco)
 release_views = build/flow/abstract$(if $(filter 1.1,$(1)),-eco)
 release_checks = build/checks$(if $(filter 1.1,$(1)),-eco)
+
+# the RTL of a release, and a level's design file that lists it
 release_source = $(if $(filter 1.1,$(1)),build/eco/source,.)
 release_design = $(if $(filter 1.1,$(1)),build/eco/designs,designs)/$(2).json
