@@ -70,7 +70,8 @@ $(PARTITIONS:%=early-placed-%): early-placed-%:
 # of each level in turn (the top's 'levels' check reads the partitions'
 # runs), then the project's own checks on the flat routed design. The three
 # syntheses and the two partitions' layouts run side by side, four threads
-# each.
+# each. Release 1.1 follows as an ECO on those databases, with the same
+# sign-off and checks.
 .PHONY: signoff $(PARTITIONS:%=layout-%)
 signoff:
 	$(MAKE) -j3 synth
@@ -83,6 +84,11 @@ signoff:
 	$(MAKE) signoff-cvb_writer
 	$(MAKE) signoff-cvb
 	$(MAKE) checks check-cases
+	$(MAKE) eco
+	$(MAKE) signoff-cvb_tile_eco
+	$(MAKE) signoff-cvb_eco
+	$(MAKE) check-eco-top-frozen check-eco-top-frozen-cases
+	$(MAKE) checks check-cases CHECK_RELEASE=1.1
 
 # The flow's own makefile is not safe under parallel jobs, so each layout
 # runs its stages one at a time.

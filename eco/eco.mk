@@ -97,3 +97,34 @@ eco-cvb:
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/
 	$(eco_top_make) do-6_report
 	$(eco_top_make) do-gds
+
+# The top's own layout must stay exactly release 1.0's. Sign-off's frozen
+# check refuses a start equal to the final layout, so this comparison stands
+# in for it. A layout with one cell moved must be refused.
+.PHONY: check-eco-top-frozen check-eco-top-frozen-cases
+check-eco-top-frozen:
+	cmp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
+	@echo "the ECO top's layout equals release 1.0's"
+
+check-eco-top-frozen-cases:
+	mkdir -p $(ECO_DIR)/cases/moved
+	sed -f tests/cases/eco_top_moved_cell.sed $(TOP_RESULTS)/6_final.def > $(ECO_DIR)/cases/moved/6_final.def
+	! cmp -s $(TOP_RESULTS)/6_final.def $(ECO_DIR)/cases/moved/6_final.def
+	! $(MAKE) --no-print-directory check-eco-top-frozen ECO_TOP_RESULTS=$(ECO_DIR)/cases/moved \
+		> $(ECO_DIR)/cases/moved.txt 2>&1
+	grep -q 'differ' $(ECO_DIR)/cases/moved.txt
+	@echo "the comparison refused tests/cases/eco_top_moved_cell.sed"
+
+# the ECO from release 1.0's databases, then the whole sign-off of its tile
+# and top, one whole run on the machine at a time
+.PHONY: eco signoff-cvb_tile_eco signoff-cvb_eco
+eco:
+	$(MAKE) eco-source
+	$(MAKE) eco-synth
+	$(MAKE) eco-cvb_tile
+	$(MAKE) views-eco-cvb_tile
+	$(MAKE) eco-cvb
+
+signoff-cvb_tile_eco signoff-cvb_eco: signoff-%:
+	! pgrep -af "[s]ignoff run" | grep -qv -e "--only" -e "--early" || { echo "another whole sign-off is running"; exit 1; }
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
