@@ -137,6 +137,9 @@ Beat bits           Content
 ``128+8i+7:128+8i`` cost of column ``2p+1``, group ``g``, disparity ``16b+i``
 =================== ===========================================================
 
+Each cost is a signed byte, clamped to -127 .. 127 in release 1.1 (``8'h81``
+to ``8'h7f``, so ``8'h80`` never appears) and to -128 .. 127 in release 1.0.
+
 Here ``i`` runs from 0 to 15, and a column is counted from the strip's first
 pixel. When ``W`` is odd the last pair has no column ``2p+1`` and its upper
 128 bits are zero. ``cost_first`` is high on the strip's first beat and

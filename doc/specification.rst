@@ -62,9 +62,15 @@ offset ``O``, scale ``a`` and shift ``s``, the cost of strip column ``i``
    S = sum over m = 0..3 of L(xs+i)[4g+m] * R(xs+i-d-O)[4g+m]       (signed, 18 bits)
    P = S * a                                                        (a unsigned, 0..255)
    Q = floor((P + (s > 0 ? 2^(s-1) : 0)) / 2^s)                     (round half up)
-   cost = Q clamped to -128 .. 127
+   cost = Q clamped to -127 .. 127                                   (release 1.1)
 
 A left pixel that its packet did not deliver (strip column ``i >= N``) is zero.
+
+The clamp is symmetric from release 1.1 on, so that a cost can be negated
+without overflow: any ``Q < -127`` gives ``8'h81``. Release 1.0 clamps to
+-128 .. 127, and any ``Q < -128`` gives ``8'h80`` there. Nothing else differs
+between the two releases. Release 1.1 is built as an ECO of release 1.0, as
+the integration notes describe.
 
 Strips and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCH := eco/cost-clamp.patch
-ECO_TREE := rtl tb models designs doc
+ECO_TREE := rtl tb models designs
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
 $(eval $(call content_stamp,eco-source,$(ECO_PATCH) scripts/eco_designs.py $(wildcard $(ECO_TREE:%=%/*))))
