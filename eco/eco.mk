@@ -122,9 +122,18 @@ eco:
 	$(MAKE) eco-source
 	$(MAKE) eco-synth
 	$(MAKE) eco-cvb_tile
+	$(MAKE) picture-eco-cvb_tile
 	$(MAKE) views-eco-cvb_tile
 	$(MAKE) eco-cvb
 
 signoff-cvb_tile_eco signoff-cvb_eco: signoff-%:
 	! pgrep -af "[s]ignoff run" | grep -qv -e "--only" -e "--early" || { echo "another whole sign-off is running"; exit 1; }
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
+
+# a picture of the routed ECO tile
+.PHONY: picture-eco-cvb_tile
+picture-eco-cvb_tile:
+	QT_QPA_PLATFORM=offscreen $(call flow_make,cvb_tile,$(FLOW_PICTURE_EXE)) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(abspath flow/scripts/route_picture.tcl) RUN_LOG_NAME_STEM=route_picture
+	mkdir -p runs/pictures
+	cp $(FLOW_WORK)/cvb_tile/reports/asap7/cvb_tile/eco/6_final.png runs/pictures/cvb_tile_eco_route.png
