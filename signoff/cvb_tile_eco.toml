@@ -91,3 +91,9 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan segment ends on a lockup latch that holds its last bit for half a cycle into the next segment"
+
+# release 1.0's low clamp value planted in the patched tile
+[[fault]]
+name = "clamp_gives_0x80"
+build = "sed -i -f tests/cases/clamp_gives_0x80.sed build/eco/source/rtl/cvb_tile_unit.sv"
+fails = "bench:run/test=clamp,seed=1"
