@@ -71,7 +71,8 @@ $(PARTITIONS:%=early-placed-%): early-placed-%:
 # runs), then the project's own checks on the flat routed design. The three
 # syntheses and the two partitions' layouts run side by side, four threads
 # each. Release 1.1 follows as an ECO on those databases, with the same
-# sign-off and checks.
+# sign-off and checks. A failed sign-off of the ECO top does not stop the
+# project's checks of release 1.1 after it, and fails the rule at the end.
 .PHONY: signoff $(PARTITIONS:%=layout-%)
 signoff:
 	$(MAKE) -j3 synth
@@ -86,9 +87,11 @@ signoff:
 	$(MAKE) checks check-cases
 	$(MAKE) eco
 	$(MAKE) signoff-cvb_tile_eco
-	$(MAKE) signoff-cvb_eco
+	rm -f $(ECO_DIR)/failed.txt
+	$(MAKE) signoff-cvb_eco || echo "signoff-cvb_eco failed" > $(ECO_DIR)/failed.txt
 	$(MAKE) check-eco-top-frozen check-eco-top-frozen-cases
 	$(MAKE) checks check-cases CHECK_RELEASE=1.1
+	! cat $(ECO_DIR)/failed.txt 2> /dev/null
 
 # The flow's own makefile is not safe under parallel jobs, so each layout
 # runs its stages one at a time.
