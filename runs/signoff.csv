@@ -13,6 +13,20 @@ cvb,setup_slack_ns,0.054024
 cvb,synth_cells,4919
 cvb,timed_endpoints,11488
 cvb,wire_length_um,167342
+cvb_eco,bench_latency_cycles,14
+cvb_eco,bench_strip_cycles,2032
+cvb_eco,cell_area_um2,1713.59
+cvb_eco,core_area_um2,100320
+cvb_eco,die_area_um2,101063
+cvb_eco,excepted_endpoints,96
+cvb_eco,exceptions,4
+cvb_eco,hold_slack_ns,0.014524
+cvb_eco,period_ns,0.889
+cvb_eco,power_mw,187.446
+cvb_eco,setup_slack_ns,0.054024
+cvb_eco,synth_cells,4919
+cvb_eco,timed_endpoints,11488
+cvb_eco,wire_length_um,167342
 cvb_tile,bench_latency_cycles,14
 cvb_tile,bench_strip_cycles,2032
 cvb_tile,cell_area_um2,3225.62
@@ -27,6 +41,20 @@ cvb_tile,setup_slack_ns,0.041106
 cvb_tile,synth_cells,19920
 cvb_tile,timed_endpoints,12352
 cvb_tile,wire_length_um,97604.4
+cvb_tile_eco,bench_latency_cycles,14
+cvb_tile_eco,bench_strip_cycles,2032
+cvb_tile_eco,cell_area_um2,3258.11
+cvb_tile_eco,core_area_um2,5440.56
+cvb_tile_eco,die_area_um2,5619.77
+cvb_tile_eco,excepted_endpoints,0
+cvb_tile_eco,exceptions,2
+cvb_tile_eco,hold_slack_ns,0.013322
+cvb_tile_eco,period_ns,0.889
+cvb_tile_eco,power_mw,7.35605
+cvb_tile_eco,setup_slack_ns,0.041114
+cvb_tile_eco,synth_cells,19935
+cvb_tile_eco,timed_endpoints,12352
+cvb_tile_eco,wire_length_um,102028
 cvb_writer,bench_strip_cycles,2032
 cvb_writer,cell_area_um2,3408.53
 cvb_writer,core_area_um2,50209.4

@@ -10,7 +10,11 @@ between abutting SRAM obstructions); sign-off rows are the whole sign-off
 run. The commit is the one whose files built the layout, and "none" marks
 a trial whose settings were not committed (``runs/route-cvb_writer.rst``
 gives them). Sign-off areas of the top are its
-own cells alone, those of the partitions include the writer's SRAMs.
+own cells alone, those of the partitions include the writer's SRAMs. ECO
+rows are release 1.1's stages on release 1.0's databases
+(``runs/eco-cost-clamp.rst``): the ECO route's overflow is what the
+incremental global route found already in the routed tile's wires, and the
+ECO report is the top's final report against the ECO tile's views.
 
 ============ ========= ============= ========= ========== ====== ======== ===== ==========
 Level        Commit    Stage         WNS ps    TNS ps     Hold   Overflow DRC   Area um2
@@ -53,4 +57,13 @@ cvb_writer   e359ed0   sign-off      +45.7     0          +15.1  n/a      0     
 cvb          c0d178e   route         +12.1     0          n/a    1        10    not kept
 cvb          e359ed0   route         +53.7     0          +14.6  0        0     84,363
 cvb          e359ed0   sign-off      +54.0     0          +14.5  n/a      0     1,714
+cvb_tile_eco b61f38f   synthesis     -46.4     -882       n/a    n/a      n/a   2,751.9
+cvb_tile_eco none      ECO route     -91.4     -1,300     +13.5  n/a      0     not kept
+cvb_tile_eco none      ECO route     +16.3     0          +13.5  n/a      0     not kept
+cvb_tile_eco none      ECO route     +36.5     0          +13.5  n/a      0     not kept
+cvb_tile_eco none      ECO route     +34.9     0          +13.5  n/a      0     not kept
+cvb_tile_eco ab88eb9   ECO route     +35.0     0          +13.5  23       0     3,278
+cvb_tile_eco ab88eb9   sign-off      +41.1     0          +13.3  n/a      0     3,258
+cvb_eco      ab88eb9   ECO report    +53.7     0          +14.6  n/a      0     84,363
+cvb_eco      ab88eb9   sign-off      +54.0     0          +14.5  n/a      0     1,714
 ============ ========= ============= ========= ========== ====== ======== ===== ==========
