@@ -71,8 +71,9 @@ $(PARTITIONS:%=early-placed-%): early-placed-%:
 # runs), then the project's own checks on the flat routed design. The three
 # syntheses and the two partitions' layouts run side by side, four threads
 # each. Release 1.1 follows as an ECO on those databases, with the same
-# sign-off and checks. A failed sign-off of the ECO top does not stop the
-# project's checks of release 1.1 after it, and fails the rule at the end.
+# sign-off and checks. A failed sign-off of the ECO top or a failed check of
+# release 1.1 stops none of the checks after it, and fails the rule at the
+# end.
 .PHONY: signoff $(PARTITIONS:%=layout-%)
 signoff:
 	$(MAKE) -j3 synth
@@ -88,9 +89,9 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) signoff-cvb_tile_eco
 	rm -f $(ECO_DIR)/failed.txt
-	$(MAKE) signoff-cvb_eco || echo "signoff-cvb_eco failed" > $(ECO_DIR)/failed.txt
+	$(MAKE) signoff-cvb_eco || echo "signoff-cvb_eco failed" >> $(ECO_DIR)/failed.txt
 	$(MAKE) check-eco-top-frozen check-eco-top-frozen-cases
-	$(MAKE) checks check-cases CHECK_RELEASE=1.1
+	$(MAKE) -k checks check-cases CHECK_RELEASE=1.1 || echo "release 1.1 checks failed" >> $(ECO_DIR)/failed.txt
 	! cat $(ECO_DIR)/failed.txt 2> /dev/null
 
 # The flow's own makefile is not safe under parallel jobs, so each layout

@@ -159,12 +159,21 @@ IR drop                          0.262%       0.262%
 DRC, router markers              0, 0         0, 0
 ================================ ============ ============
 
+The top's whole sign-off with the ECO tile's views and GDS differs from
+release 1.0's only where the tile does. Function-mode slacks are unchanged
+at every corner (setup +54.0 ps, hold +14.5 ps), shift-mode setup moves by
+less than 0.4 ps, workload power rises from 187.26 to 187.45 mW (four tiles
+at 7.36 mW), and the IR-drop figures stay as they were (1.84% VDD, 1.91%
+VSS). The cells of all levels count 97,784, 60 more than release 1.0's
+synthesized 97,724 (15 in each tile's patched netlist).
+
 Sign-off
 --------
 
 .. code-block:: none
 
    SIGNOFF PASS cvb_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+   SIGNOFF OPEN cvb_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
    PASS  frozen       7 of 7 items passed
    PASS  equiv        5 of 5 items passed
            pass registers: 2936 of 2936 registers' next states proved equal to the synthesised netlist
