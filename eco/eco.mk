@@ -98,6 +98,25 @@ eco-cvb:
 	$(eco_top_make) do-6_report
 	$(eco_top_make) do-gds
 
+# the ECO top's own views for integration, each corner in a session of its
+# own and without the constraints' driving cells
+.PHONY: views-eco-cvb
+views-eco-cvb:
+	test -f $(ECO_TOP_RESULTS)/6_final.odb -a -f $(ECO_TOP_RESULTS)/6_final.spef
+	rm -rf $(ECO_VIEWS)/cvb
+	mkdir -p $(ECO_VIEWS)/cvb
+	for sdc in cvb_func.sdc cvb_ports.sdc; do \
+		sed '/^set_driving_cell/d' constraints/$$sdc > $(ECO_VIEWS)/cvb/$$sdc; \
+	done
+	$(eco_top_make) run RUN_SCRIPT=$(abspath flow/scripts/abstract_lef.tcl) \
+		RUN_LOG_NAME_STEM=views_lef ABSTRACT_DIR=$(ECO_VIEWS)/cvb ABSTRACT_DATABASE=$(ECO_TOP_RESULTS)/6_final.odb
+	for corner in slow typical fast; do \
+		$(eco_top_make) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+			VIEW_SDC=$(ECO_VIEWS)/cvb/cvb_func.sdc VIEW_DIR=$(ECO_VIEWS)/cvb || exit 1; \
+	done
+	cmp $(ECO_VIEWS)/cvb/cvb.lef $(ABSTRACT_WORK)/cvb/cvb.lef
+
 # The top's own layout must stay exactly release 1.0's. Sign-off's frozen
 # check refuses a start equal to the final layout, so this comparison stands
 # in for it. A layout with one cell moved must be refused.
@@ -125,6 +144,7 @@ eco:
 	$(MAKE) picture-eco-cvb_tile
 	$(MAKE) views-eco-cvb_tile
 	$(MAKE) eco-cvb
+	$(MAKE) views-eco-cvb
 
 signoff-cvb_tile_eco signoff-cvb_eco: signoff-%:
 	! pgrep -af "[s]ignoff run" | grep -qv -e "--only" -e "--early" || { echo "another whole sign-off is running"; exit 1; }
