@@ -15,6 +15,24 @@ level and then ran the project checks (recorded in
 a table names another run. Figures marked *estimate* rest on the SRAMs'
 abstract views (see "SRAMs").
 
+Releases
+--------
+
+Release 1.1 is release 1.0 with a symmetric cost clamp (-127 .. 127, see
+the specification's cost definition), built as an ECO on release 1.0's
+routed databases. Only the tile's layout changed: 16 cost registers of each
+tile took new input cones of 288 gates, placed in free sites and routed with
+100 repair buffers, while every cell of release 1.0 kept its size and
+place. The top's own layout is release 1.0's byte for byte, and its GDS is
+merged with the new tile. Ports, pins, outline, LEF, clock structure,
+constraints and budgets are the same in both releases. In the release run
+of ``3bc62bc`` (``runs/release-1.1.rst``) the top's function-mode slacks and
+IR drop figures did not change, and its workload power rose from 187.26 to
+187.45 mW. The figures below hold for both releases unless a table names
+release 1.1. Release 1.1 is not signed off: the top's frozen check cannot
+run on a layout equal to its start, and the tile's utilization after the
+ECO is 60.2% against the plan's 58 +/- 2%.
+
 Placement
 ---------
 
@@ -251,11 +269,14 @@ analysed and its DRC and LVS run again with those views.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff/``
+``make handoff`` writes the views of release 1.1 into ``build/handoff/``
 from the results of ``make signoff``, with a sha256 of every file in
-``manifest.sha256``. The hand-off figures in this manual come from ``make
-handoff`` on the release run's layouts. ``runs/handoff.rst`` records how the
-hand-off is built and checked, on the layouts of ``0b2e555``.
+``manifest.sha256``, whose first line names the release. The tile and the
+top come from the ECO, the writer from release 1.0. ``make handoff
+HANDOFF_RELEASE=1.0`` writes release 1.0's views into
+``build/handoff-1.0/``. The hand-off figures in this manual come from
+``make handoff`` on the release run's layouts. ``runs/handoff.rst`` records
+how the hand-off is built and checked, on the layouts of ``0b2e555``.
 
 =============================== ================================================
 File                            Content
@@ -274,6 +295,10 @@ File                            Content
 
 Open items
 ----------
+
+- Release 1.1 is not signed off, for the two reasons given under
+  "Releases". Its tile passed its whole sign-off, and every other check of
+  its top and of its flat design passed.
 
 - No metal fill was added. The rows hold filler and decap cells, and the
   top adds filler cells alone after routing.

@@ -215,3 +215,26 @@ writer's rows of ``runs/signoff.csv`` were renewed (``b4cec4c``), and the
 writer no longer records a line-read latency, which its bench does not
 print. The release run of every level is recorded in
 ``runs/make-signoff.rst``.
+
+Release 1.1
+-----------
+
+The ECO's configurations (``runs/eco-cost-clamp.rst``) draw their mutants
+from the patched sources, with the clamp test added to the top-level bench.
+The patched clamp line moved the draw. In the whole sign-off runs of
+``cvb_tile_eco`` and ``cvb_eco`` at ``ab88eb9``:
+
+============== ========== ============ =============================================
+Level          All        Control      Survivors
+============== ========== ============ =============================================
+``cvb_tile``   28 of 30   18 of 20     9, 29, 91 (unit 0's scaled register loads
+                                       while idle or held) and 92, as in release 1.0
+``cvb``        29 of 30   19 of 20     3 and 111, as in release 1.0
+============== ========== ============ =============================================
+
+Release 1.0's top survivor 34 was not drawn, so the top's 29 of 30 comes
+from the draw and not from a stronger bench. Lines and branches stay at
+100% in the tile and 99.2% and 99.1% in the top. The clamp test alone
+caught 42 of 50 tile mutants and 33 of 50 top mutants. The fault
+``clamp_gives_0x80`` of the ECO tile's configuration plants release 1.0's
+low value in the patched tile, and the clamp test fails on it.
