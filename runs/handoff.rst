@@ -141,3 +141,18 @@ Not included or not checked
   needs a new hand-off.
 - ``make handoff`` is run after ``make signoff``, which does not call it.
   In the release it ran as a second command in the same clone.
+
+Release 1.1
+-----------
+
+From release 1.1 on, ``make handoff`` builds release 1.1 under
+``build/handoff/`` from the ECO's tile and top and release 1.0's writer,
+and ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0 under
+``build/handoff-1.0/``. The first line of ``manifest.sha256`` and the second
+of ``sources.txt`` name the release. ``scripts/releases.mk`` says where each
+level of each release lies. A level is handed off when its whole sign-off
+passed, or when its only failing items stand open as faults of the sign-off
+command, which ``sources.txt`` then names. In the release run of
+``3bc62bc`` both hand-offs held 76 files, and the bad input
+``tests/cases/handoff_open_not_tool``, a report whose failing item is open
+for another reason, was refused (``runs/release-1.1.rst``).

@@ -98,3 +98,15 @@ Not run or not checked
 - The writer's global route leaves three edges one track over the adjusted
   capacity, with no router marker (``runs/route-cvb_writer.rst``). Sign-off
   does not judge global-route overflow.
+
+Release 1.1
+-----------
+
+``make signoff`` now goes on to release 1.1 after release 1.0: the ECO
+(``make eco``), the whole sign-off of the ECO's tile and top, the byte
+comparison of the top's layout with release 1.0's, and the project's checks
+of release 1.1. A failed sign-off of the ECO top or a failed check of
+release 1.1 stops none of the steps after it and fails the rule at the end.
+The clean run of ``3bc62bc`` took 3,884 s and ended with exit 2 on the two
+items open for release 1.1, after release 1.0 had passed as before
+(``runs/release-1.1.rst``).
