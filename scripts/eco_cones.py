@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from a resynthesized netlist.
-
-usage: eco_cones.py TOP ROUTED.v ROUTED.def RESYNTHESIZED.v PATCH.tcl REPORT.txt LIBERTY...
-
-Registers keep their names from synthesis to layout, gates and nets do not.
-Both netlists are simulated from the same register states and inputs, a
-register whose next state differs is a changed register, and its fan-in cone
-is copied from the resynthesized netlist up to the nets that the routed
-netlist already has (same function, either polarity), taking of equal nets
-the one driven nearest to the register. Gates of the routed
-netlist that drive nothing once the changed registers are rewired are dead.
-"""
+# usage: eco_cones.py TOP ROUTED.v ROUTED.def RESYNTHESIZED.v PATCH.tcl REPORT.txt LIBERTY...
 import gzip
 import random
 import re
@@ -343,7 +332,9 @@ def main():
     routed.simulate(sources)
     resynthesized.simulate(sources)
 
-    # registers whose next state changed
+    # Both netlists run from the same register states and inputs, since
+    # registers keep their names through layout while gates and nets do not.
+    # A register whose next state differs in any vector has changed.
     changed = sorted(key for key in routed.registers
                      if routed.next_state(key) != resynthesized.next_state(key))
     if not changed:
@@ -361,7 +352,9 @@ def main():
         key, inverted = canonical(value)
         by_function.setdefault(key, []).append((net, inverted))
 
-    # copy each changed register's cone up to nets that the routed netlist has
+    # Each changed register's cone is copied back to the nets that the routed
+    # netlist already has, in either polarity. Simulation finds them, and
+    # sign-off's equivalence check proves the result.
     copied = {}
     created = []
     cut = {}

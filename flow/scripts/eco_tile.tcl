@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_release.odb 6_0_release.sdc
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # release 1.0's timing, on its own extraction
 set ::clock_tree_built 1
