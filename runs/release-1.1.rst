@@ -26,6 +26,8 @@ Exit status       2, from the two open items above, after every step ran
 Hand-off          ``make handoff handoff-cases`` at ``f1ceef1`` in the same
                   clone, 93 s, exit 0, and with ``HANDOFF_RELEASE=1.0``, 99 s,
                   exit 0
+CI                ``.ci/run`` at ``f1ceef1`` on a fresh clone with an empty
+                  home folder, 21 passed, 0 failed, 745 s
 ================= ==========================================================
 
 .. code-block:: none
@@ -110,3 +112,6 @@ Not run or not checked
   cones as the ECO's method asks.
 - Every item that release 1.0's record lists as not run stays so
   (``runs/release-1.0.rst``).
+- After the run, the ECO stage lost one unused variable and the cone script
+  its opening docstring. ``make eco-cvb_tile`` then gave the same DEF as the
+  release run, and the cone script the same patch.
