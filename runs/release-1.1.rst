@@ -108,8 +108,11 @@ Not run or not checked
   its DEF with release 1.0's stands in.
 - The tile's utilization after the ECO is 60.2% against 58 +/- 2%. A
   smaller patch that reuses release 1.0's saturated outputs (about five
-  gates a unit) was not tried, because the ECO copies the resynthesized
-  cones as the ECO's method asks.
+  gates a unit, ``d0 | d7 & ~(d6 | ... | d1)`` of the old cost inputs) was
+  not built, because the ECO copies the resynthesized cones. Over the cone
+  script's 131,072 vectors its function equalled the new ``cost[0]`` of all
+  16 units. The cost inputs it would extend have 57 to 68 ps of setup slack
+  in the ECO tile (flow timing).
 - Every item that release 1.0's record lists as not run stays so
   (``runs/release-1.0.rst``).
 - After the run, the ECO stage lost one unused variable and the cone script
