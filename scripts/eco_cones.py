@@ -342,12 +342,13 @@ def main():
     report.append(f"changed registers: {len(changed)} of {len(routed.registers)}")
     report += [f"  {key}" for key in changed]
 
-    # nets of the routed netlist by function, the changed registers' data nets
-    # excluded, and constant functions never taken as a match
+    # nets of the routed netlist by function, constant functions never taken
+    # as a match. A changed register's old data net counts like any other: the
+    # new cone may read it, and its gates then stay.
     changed_nets = {routed.pin_net(routed.registers[key], "D") for key in changed}
     by_function = {}
     for net, value in routed.values.items():
-        if net in changed_nets or value in (0, MASK):
+        if value in (0, MASK):
             continue
         key, inverted = canonical(value)
         by_function.setdefault(key, []).append((net, inverted))
@@ -423,7 +424,7 @@ def main():
 
     # gates of the routed netlist left without loads
     removed_loads = {(routed.registers[key], "D") for key in changed}
-    kept_nets = set(nets.values())
+    kept_nets = set(nets.values()) | {source for source, _ in inverters.values()}
     dead = set()
 
     def live(net):
@@ -470,7 +471,8 @@ def main():
     with open(patch_path, "w") as patch:
         patch.write("\n".join(lines) + "\n")
 
-    report.append(f"gates copied from the resynthesized netlist: {len(copied) + len(inverters)}")
+    report.append(f"patch gates: {len(copied) + len(inverters)}")
+    report.append(f"gates copied from the resynthesized netlist: {len(copied)}")
     cell_counts = {}
     for cell, _, _ in copied.values():
         cell_counts[cell] = cell_counts.get(cell, 0) + 1
