@@ -47,20 +47,38 @@ index e1555d9..3486f8c 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/rtl/cvb_tile_unit.sv b/rtl/cvb_tile_unit.sv
-index b060b6c..06e3e86 100644
+index b060b6c..2758529 100644
 --- a/rtl/cvb_tile_unit.sv
 +++ b/rtl/cvb_tile_unit.sv
-@@ -124,8 +124,8 @@ module cvb_tile_unit (
-   always_ff @(posedge cost_clk) begin
+@@ -121,14 +121,24 @@ module cvb_tile_unit (
+   assign shifted = $signed({scaled, 1'b0}) >>> shift;
+   assign rounded = (shifted + 27'sd1) >>> 1;
+ 
+-  always_ff @(posedge cost_clk) begin
++  // The clamp is symmetric, -127 .. 127: the byte saturated to -128 .. 127
++  // gives 8'h81 where it is 8'h80. Kept as a net, the saturated byte is
++  // what the asymmetric clamp's cost register loaded, so that only the
++  // logic of bit 0 differs from that clamp's.
++  (* keep *) logic [7:0] saturated;
++
++  always_comb begin
      if (rounded > 27'sd127) begin
-       cost <= 8'h7f;
--    end else if (rounded < -27'sd128) begin
+-      cost <= 8'h7f;
++      saturated = 8'h7f;
+     end else if (rounded < -27'sd128) begin
 -      cost <= 8'h80;
-+    end else if (rounded < -27'sd127) begin
-+      cost <= 8'h81;
++      saturated = 8'h80;
      end else begin
-       cost <= rounded[7:0];
+-      cost <= rounded[7:0];
++      saturated = rounded[7:0];
      end
+   end
+ 
++  always_ff @(posedge cost_clk) begin
++    cost <= {saturated[7:1], saturated[0] | (saturated == 8'h80)};
++  end
++
+ endmodule
 diff --git a/tb/cvb_model_pkg.sv b/tb/cvb_model_pkg.sv
 index b760f84..82bd52a 100644
 --- a/tb/cvb_model_pkg.sv

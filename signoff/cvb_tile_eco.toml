@@ -20,23 +20,18 @@ gds = "build/flow/cvb_tile/results/asap7/cvb_tile/eco/6_final.gds"
 [frozen]
 start = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_23045_", "_23046_", "_23260_", "_23349_", "_23350_", "_23496_", "_24092_", "_24430_",
-          "_24489_", "_24490_", "_24648_", "_24867_", "_24868_", "_25031_", "_25394_", "_25647_",
-          "_25886_", "_26000_", "_26285_", "_26342_", "_26545_", "_26721_", "_26728_", "_26894_",
-          "_27040_", "_27202_", "_27368_", "rebuffer750"]
-reason = "the 28 gates that drove only the old cones of the 16 changed cost registers, removed as dead by the ECO's patch"
 
-# Bounds from the patch's size: 288 gates (273 copied, 15 inverters), 28
-# dead gates and 888 nets touched. Repair may add one buffer for each
-# patch gate and resizes no cell of release 1.0, and the router may move
-# one neighbour for each net that it routes again.
+# Bounds from the patch's size: 71 gates (52 copied, 19 inverters), no
+# dead gate and 199 nets touched. Repair may add one buffer for each patch
+# gate and resizes no cell of release 1.0, and the router may move one
+# neighbour for each net that it routes again.
 [[goal]]
 figure = "cells_added"
-max = 576
+max = 142
 
 [[goal]]
 figure = "cells_removed"
-max = 28
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -48,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1776
+max = 398
 
 # port budgets, as derived in the constraints
 [[timing.port]]

@@ -1,2 +1,2 @@
-# the clamp's low end at release 1.0's value, -128
-s/cost <= 8'h81;/cost <= 8'h80;/
+# the clamp's low end at release 1.0's value, -128: the saturated byte as it is
+s/cost <= {saturated\[7:1\], saturated\[0\] | (saturated == 8'h80)};/cost <= saturated;/
