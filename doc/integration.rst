@@ -20,18 +20,24 @@ Releases
 
 Release 1.1 is release 1.0 with a symmetric cost clamp (-127 .. 127, see
 the specification's cost definition), built as an ECO on release 1.0's
-routed databases. Only the tile's layout changed: 16 cost registers of each
-tile took new input cones of 288 gates, placed in free sites and routed with
-100 repair buffers, while every cell of release 1.0 kept its size and
-place. The top's own layout is release 1.0's byte for byte, and its GDS is
-merged with the new tile. Ports, pins, outline, LEF, clock structure,
-constraints and budgets are the same in both releases. In the release run
-of ``3bc62bc`` (``runs/release-1.1.rst``) the top's function-mode slacks and
-IR drop figures did not change, and its workload power rose from 187.26 to
-187.45 mW. The figures below hold for both releases unless a table names
-release 1.1. Release 1.1 is not signed off: the top's frozen check cannot
-run on a layout equal to its start, and the tile's utilization after the
-ECO is 60.2% against the plan's 58 +/- 2%.
+routed databases. Only the tile's layout changed: the 16 cost registers of
+each tile took new input cones of 71 gates and 9 repair buffers, placed in
+free sites and routed, while every cell of release 1.0 kept its size and
+place and none was removed. The top's own layout is release 1.0's byte for
+byte, and its GDS is merged with the new tile. Ports, pins, outline, LEF,
+clock structure, constraints and budgets are the same in both releases. In
+the release run of ``6a18c82`` (``runs/release-1.1.rst``) the top's
+function-mode slacks and IR drop figures did not change, its workload power
+is 187.28 mW against 187.26, the tile's own setup slack is +21.7 ps against
++41.1, and flat setup across the levels is +15.3 ps against +36.2. The
+figures below hold for both releases unless a table names release 1.1.
+Release 1.1 is not signed off at the release bars on one item: the top's
+frozen check cannot run on a layout equal to its start, a fault of the
+sign-off command that stands open in ``signoff/pending``.
+
+An earlier build of release 1.1 (``3bc62bc``, tag ``v1.1``) copied cones of
+288 gates and left the tile at 60.2% utilization. It is superseded, and its
+hand-off should not be used.
 
 Placement
 ---------
@@ -296,7 +302,7 @@ File                            Content
 Open items
 ----------
 
-- Release 1.1 is not signed off, for the two reasons given under
+- Release 1.1 is not signed off, for the one reason given under
   "Releases". Its tile passed its whole sign-off, and every other check of
   its top and of its flat design passed.
 

@@ -152,7 +152,9 @@ and ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0 under
 of ``sources.txt`` name the release. ``scripts/releases.mk`` says where each
 level of each release lies. A level is handed off when its whole sign-off
 passed, or when its only failing items stand open as faults of the sign-off
-command, which ``sources.txt`` then names. In the release run of
-``3bc62bc`` both hand-offs held 76 files, and the bad input
+command, which ``sources.txt`` then names. In the clone of the first
+build's release run (``3bc62bc``) both hand-offs held 76 files; in that of
+the second build (``6a18c82``) release 1.1's held 76 files again, with the
+ECO's new tile. The bad input
 ``tests/cases/handoff_open_not_tool``, a report whose failing item is open
 for another reason, was refused (``runs/release-1.1.rst``).

@@ -107,6 +107,8 @@ Release 1.1
 comparison of the top's layout with release 1.0's, and the project's checks
 of release 1.1. A failed sign-off of the ECO top or a failed check of
 release 1.1 stops none of the steps after it and fails the rule at the end.
-The clean run of ``3bc62bc`` took 3,884 s and ended with exit 2 on the two
-items open for release 1.1, after release 1.0 had passed as before
-(``runs/release-1.1.rst``).
+The clean run of the first build of release 1.1 (``3bc62bc``) took 3,884 s
+and ended with exit 2 on the two items then open for release 1.1. The clean
+run of the second build (``6a18c82``) took 4,389 s and ended with exit 2 on
+the one item still open, the ECO top's frozen check ('tool:'). Release 1.0
+passed as before in both (``runs/release-1.1.rst``).

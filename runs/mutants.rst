@@ -221,20 +221,25 @@ Release 1.1
 
 The ECO's configurations (``runs/eco-cost-clamp.rst``) draw their mutants
 from the patched sources, with the clamp test added to the top-level bench.
-The patched clamp line moved the draw. In the whole sign-off runs of
-``cvb_tile_eco`` and ``cvb_eco`` at ``ab88eb9``:
+The patched lines move the draw, so each build of release 1.1 draws anew.
+In the whole sign-off runs of ``cvb_tile_eco`` and ``cvb_eco`` of the second
+build (``bb211ff`` and ``6a18c82``, repeated by the release run of
+``6a18c82``):
 
 ============== ========== ============ =============================================
 Level          All        Control      Survivors
 ============== ========== ============ =============================================
-``cvb_tile``   28 of 30   18 of 20     9, 29, 91 (unit 0's scaled register loads
-                                       while idle or held) and 92, as in release 1.0
-``cvb``        29 of 30   19 of 20     3 and 111, as in release 1.0
+``cvb_tile``   29 of 30   18 of 20     8, 91 (unit 0's scaled register loads while
+                                       idle or held) and 92, as in release 1.0
+``cvb``        28 of 30   19 of 20     3, 34 and 111, as in release 1.0
 ============== ========== ============ =============================================
 
-Release 1.0's top survivor 34 was not drawn, so the top's 29 of 30 comes
-from the draw and not from a stronger bench. Lines and branches stay at
-100% in the tile and 99.2% and 99.1% in the top. The clamp test alone
-caught 42 of 50 tile mutants and 33 of 50 top mutants. The fault
-``clamp_gives_0x80`` of the ECO tile's configuration plants release 1.0's
-low value in the patched tile, and the clamp test fails on it.
+The first build (``ab88eb9``) caught tile 28 of 30 and 18 of 20 (survivors
+9, 29, 91 and 92 of its own draw, all of release 1.0's kinds), and top 29 of
+30 and 19 of 20 (3 and 111; it did not draw 34).
+Lines and branches stay at 100% in the tile and 99.2% and 99.1% in the top.
+In the first build the clamp test alone caught 42 of 50 tile mutants and 33
+of 50 top mutants; that was not measured again. The fault
+``clamp_gives_0x80`` of the ECO tile's configuration makes the patched tile
+load the saturated byte as it is, release 1.0's low value, and the clamp
+test fails on it.
