@@ -27,7 +27,8 @@ Wall time         4,389 s (73 min), four threads for each tool run
 Exit status       2, from the open frozen item of ``cvb_eco``, after every step ran
 Hand-off          ``make handoff handoff-cases`` in the same clone, 124 s,
                   exit 0
-CI                @CI@
+CI                ``.ci/run`` at ``6a18c82`` on a fresh clone with an empty
+                  home folder, 21 passed, 0 failed, 923 s
 ================= ==========================================================
 
 .. code-block:: none
