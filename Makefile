@@ -90,7 +90,6 @@ signoff:
 	$(MAKE) signoff-cvb_tile_eco
 	rm -f $(ECO_DIR)/failed.txt
 	$(MAKE) signoff-cvb_eco || echo "signoff-cvb_eco failed" >> $(ECO_DIR)/failed.txt
-	$(MAKE) check-eco-top-frozen check-eco-top-frozen-cases
 	$(MAKE) -k checks check-cases CHECK_RELEASE=1.1 || echo "release 1.1 checks failed" >> $(ECO_DIR)/failed.txt
 	! cat $(ECO_DIR)/failed.txt 2> /dev/null
 

@@ -98,6 +98,26 @@ eco-cvb:
 	$(eco_top_make) do-6_report
 	$(eco_top_make) do-gds
 
+# Release 1.0's routed top as the start of the ECO top's frozen check. The
+# router's own database has a newer schema than sign-off reads, so the open
+# OpenROAD writes one from release 1.0's DEF and LEFs.
+ECO_TOP_START := $(ECO_DIR)/cvb_start.odb
+ECO_TOP_START_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL SRAM,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(ABSTRACT_WORK)/cvb_tile/cvb_tile.lef $(ABSTRACT_WORK)/cvb_writer/cvb_writer.lef
+
+.PHONY: eco-cvb-start
+eco-cvb-start:
+	test -f $(TOP_RESULTS)/6_final.def
+	mkdir -p $(ECO_DIR)
+	rm -f $(ECO_TOP_START)
+	START_LEFS='$(ECO_TOP_START_LEFS)' START_DEF=$(TOP_RESULTS)/6_final.def START_DB=$(ECO_TOP_START).new \
+		$(FLOW_PICTURE_EXE) -no_splash -no_init -threads 1 -exit flow/scripts/start_db.tcl > $(ECO_DIR)/cvb_start.log 2>&1 \
+		|| { tail -5 $(ECO_DIR)/cvb_start.log; exit 1; }
+	grep '^start:' $(ECO_DIR)/cvb_start.log
+	mv $(ECO_TOP_START).new $(ECO_TOP_START)
+
 # the ECO top's own views for integration, each corner in a session of its
 # own and without the constraints' driving cells
 .PHONY: views-eco-cvb
@@ -117,23 +137,6 @@ views-eco-cvb:
 	done
 	cmp $(ECO_VIEWS)/cvb/cvb.lef $(ABSTRACT_WORK)/cvb/cvb.lef
 
-# The top's own layout must stay exactly release 1.0's. Sign-off's frozen
-# check refuses a start equal to the final layout, so this comparison stands
-# in for it. A layout with one cell moved must be refused.
-.PHONY: check-eco-top-frozen check-eco-top-frozen-cases
-check-eco-top-frozen:
-	cmp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
-	@echo "the ECO top's layout equals release 1.0's"
-
-check-eco-top-frozen-cases:
-	mkdir -p $(ECO_DIR)/cases/moved
-	sed -f tests/cases/eco_top_moved_cell.sed $(TOP_RESULTS)/6_final.def > $(ECO_DIR)/cases/moved/6_final.def
-	! cmp -s $(TOP_RESULTS)/6_final.def $(ECO_DIR)/cases/moved/6_final.def
-	! $(MAKE) --no-print-directory check-eco-top-frozen ECO_TOP_RESULTS=$(ECO_DIR)/cases/moved \
-		> $(ECO_DIR)/cases/moved.txt 2>&1
-	grep -q 'differ' $(ECO_DIR)/cases/moved.txt
-	@echo "the comparison refused tests/cases/eco_top_moved_cell.sed"
-
 # the ECO from release 1.0's databases, then the whole sign-off of its tile
 # and top, one whole run on the machine at a time
 .PHONY: eco signoff-cvb_tile_eco signoff-cvb_eco
@@ -144,6 +147,7 @@ eco:
 	$(MAKE) picture-eco-cvb_tile
 	$(MAKE) views-eco-cvb_tile
 	$(MAKE) eco-cvb
+	$(MAKE) eco-cvb-start
 	$(MAKE) views-eco-cvb
 
 signoff-cvb_tile_eco signoff-cvb_eco: signoff-%:

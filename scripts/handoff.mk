@@ -181,6 +181,6 @@ handoff-cases:
 	grep 'verdict of .* is None, not PASS' $(HANDOFF_CASES)/sources.log
 	@echo "the hand-off refused the sign-off reports of tests/cases/figures_signoff"
 	! python3 scripts/handoff_sources.py $(HANDOFF_CASES)/sources-open.txt "$(HANDOFF_TITLE)" \
-		tests/cases/handoff_open_not_tool > $(HANDOFF_CASES)/sources-open.log
-	grep 'verdict of handoff_open_not_tool .* is FAIL, not PASS' $(HANDOFF_CASES)/sources-open.log
-	@echo "the hand-off refused tests/cases/handoff_open_not_tool, whose open item is not a fault of sign-off"
+		tests/cases/handoff_open_tool > $(HANDOFF_CASES)/sources-open.log
+	grep 'verdict of handoff_open_tool .* is FAIL, not PASS' $(HANDOFF_CASES)/sources-open.log
+	@echo "the hand-off refused tests/cases/handoff_open_tool, whose only open item is a fault of sign-off"

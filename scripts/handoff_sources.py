@@ -27,11 +27,8 @@ def main():
     if missing:
         fail("missing " + ", ".join(missing))
 
-    # Only a level whose whole sign-off passed is handed off, or one whose
-    # every failing item stands open as a fault of the sign-off command
-    # itself (a pending reason that starts with 'tool:'). Those are named.
+    # Only a level whose whole sign-off passed is handed off.
     verdicts = []
-    open_items = []
     for run in runs:
         name = os.path.basename(os.path.normpath(run))
         report = os.path.join(run, "report.json")
@@ -41,14 +38,7 @@ def main():
             content = json.load(data)
         verdict = content.get("verdict")
         if verdict != "PASS":
-            checks = content.get("checks") if isinstance(content.get("checks"), dict) else {}
-            failing = [(check, item) for check, result in checks.items() if result.get("status") not in ("pass", "n/a")
-                       for item in result.get("items", []) if item.get("status") not in ("pass", "n/a")]
-            if verdict not in ("FAIL", "OPEN") or not failing or any(
-                    not str(item.get("pending", "")).startswith("tool:") for _, item in failing):
-                fail(f"the sign-off verdict of {name} in {report} is {verdict}, not PASS")
-            for check, item in failing:
-                open_items.append(f"open in {name}: {check}/{item.get('name')}, {item.get('pending')}")
+            fail(f"the sign-off verdict of {name} in {report} is {verdict}, not PASS")
         stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(report)))
         verdicts.append(f"sign-off {name}: {verdict}, {os.path.realpath(report)}, {stamp}")
 
@@ -61,12 +51,12 @@ def main():
         sources.write(f"{release}\n")
         sources.write(f"commit {commit or 'unknown'}"
                       f"{', with changes in ' + ', '.join(changed) if changed else ''}\n")
-        for line in verdicts + open_items:
+        for line in verdicts:
             sources.write(line + "\n")
         for path in inputs:
             stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(path)))
             sources.write(f"{sha256(path)}  {stamp}  {os.path.realpath(path)}\n")
-    print(f"handoff sources: {release}, {len(inputs)} inputs, " + "; ".join(verdicts + open_items))
+    print(f"handoff sources: {release}, {len(inputs)} inputs, " + "; ".join(verdicts))
 
 
 if __name__ == "__main__":

@@ -6,11 +6,35 @@ synth = "build/synth/cvb/cvb.v"
 def = "build/flow/cvb/results/asap7/cvb/eco/6_final.def"
 gds = "build/flow/cvb/results/asap7/cvb/eco/6_final.gds"
 
-# release 1.0's routed top, which takes the ECO's tile views and GDS as they are
+# release 1.0's routed top, which takes the ECO's tile views and GDS as they
+# are; its database is written by make eco-cvb-start
 [frozen]
-start = "build/flow/cvb/results/asap7/cvb/base/6_final.def"
+start = "build/eco/cvb_start.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+
+# The top is not placed or routed again: no cell of release 1.0 may be
+# added, removed, resized or moved, and no net routed again.
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 [[macro]]
 name = "fakeram7_64x256"
