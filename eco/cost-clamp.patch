@@ -46,39 +46,37 @@ index e1555d9..3486f8c 100644
      ]
    },
    "spec": "doc/specification.rst",
-diff --git a/rtl/cvb_tile_unit.sv b/rtl/cvb_tile_unit.sv
-index b060b6c..2758529 100644
---- a/rtl/cvb_tile_unit.sv
-+++ b/rtl/cvb_tile_unit.sv
-@@ -121,14 +121,24 @@ module cvb_tile_unit (
-   assign shifted = $signed({scaled, 1'b0}) >>> shift;
-   assign rounded = (shifted + 27'sd1) >>> 1;
- 
--  always_ff @(posedge cost_clk) begin
-+  // The clamp is symmetric, -127 .. 127: the byte saturated to -128 .. 127
-+  // gives 8'h81 where it is 8'h80. Kept as a net, the saturated byte is
-+  // what the asymmetric clamp's cost register loaded, so that only the
-+  // logic of bit 0 differs from that clamp's.
-+  (* keep *) logic [7:0] saturated;
-+
-+  always_comb begin
-     if (rounded > 27'sd127) begin
--      cost <= 8'h7f;
-+      saturated = 8'h7f;
-     end else if (rounded < -27'sd128) begin
--      cost <= 8'h80;
-+      saturated = 8'h80;
-     end else begin
--      cost <= rounded[7:0];
-+      saturated = rounded[7:0];
+diff --git a/rtl/cvb_tile.sv b/rtl/cvb_tile.sv
+index fd84968..ddf724b 100644
+--- a/rtl/cvb_tile.sv
++++ b/rtl/cvb_tile.sv
+@@ -303,9 +303,25 @@ module cvb_tile
      end
    end
  
-+  always_ff @(posedge cost_clk) begin
-+    cost <= {saturated[7:1], saturated[0] | (saturated == 8'h80)};
++  // The clamp is symmetric, -127 .. 127. Each unit's cost register holds its
++  // cost saturated to -128 .. 127, and the word register gives 8'h81 for a
++  // cost of 8'h80: bit 0 of each cost is also set where the word loads that
++  // cost as 8'h80. The word's next value without that term is kept as a net.
++  (* keep *) logic [8*UNITS-1:0] word_next;
++  logic [UNITS-1:0] cost_floor;
++
++  assign word_next = word_enable ? costs : word_data;
++
++  for (genvar unit = 0; unit < UNITS; unit++) begin : g_floor
++    assign cost_floor[unit] = word_enable && costs[8*unit+:8] == 8'h80;
++
++    always_ff @(posedge clk) begin
++      word_data[8*unit+:8] <= {word_next[8*unit+1+:7], word_next[8*unit] | cost_floor[unit]};
++    end
 +  end
 +
- endmodule
+   always_ff @(posedge clk) begin
+     if (word_enable) begin
+-      word_data <= costs;
+       word_column <= cost_tags.column;
+       word_group <= cost_tags.group;
+       word_strip <= cost_tags.strip;
 diff --git a/tb/cvb_model_pkg.sv b/tb/cvb_model_pkg.sv
 index b760f84..82bd52a 100644
 --- a/tb/cvb_model_pkg.sv

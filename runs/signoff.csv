@@ -43,18 +43,18 @@ cvb_tile,timed_endpoints,12352
 cvb_tile,wire_length_um,97604.4
 cvb_tile_eco,bench_latency_cycles,14
 cvb_tile_eco,bench_strip_cycles,2032
-cvb_tile_eco,cell_area_um2,3232.46
+cvb_tile_eco,cell_area_um2,3231.69
 cvb_tile_eco,core_area_um2,5440.56
 cvb_tile_eco,die_area_um2,5619.77
 cvb_tile_eco,excepted_endpoints,0
 cvb_tile_eco,exceptions,2
 cvb_tile_eco,hold_slack_ns,0.013322
 cvb_tile_eco,period_ns,0.889
-cvb_tile_eco,power_mw,7.31469
-cvb_tile_eco,setup_slack_ns,0.021664
-cvb_tile_eco,synth_cells,19653
+cvb_tile_eco,power_mw,7.32167
+cvb_tile_eco,setup_slack_ns,0.041106
+cvb_tile_eco,synth_cells,19760
 cvb_tile_eco,timed_endpoints,12352
-cvb_tile_eco,wire_length_um,97847.3
+cvb_tile_eco,wire_length_um,98436.5
 cvb_writer,bench_strip_cycles,2032
 cvb_writer,cell_area_um2,3408.53
 cvb_writer,core_area_um2,50209.4

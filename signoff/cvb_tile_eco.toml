@@ -21,13 +21,13 @@ gds = "build/flow/cvb_tile/results/asap7/cvb_tile/eco/6_final.gds"
 start = "build/flow/cvb_tile/results/asap7/cvb_tile/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Bounds from the patch's size: 71 gates (52 copied, 19 inverters), no
-# dead gate and 199 nets touched. Repair may add one buffer for each patch
-# gate and resizes no cell of release 1.0, and the router may move one
-# neighbour for each net that it routes again.
+# Bounds from the patch's size: 64 gates copied, no inverter, no dead gate
+# and 209 nets touched. Repair may add one buffer for each patch gate and
+# resizes no cell of release 1.0, and the router may move one neighbour for
+# each net that it routes again.
 [[goal]]
 figure = "cells_added"
-max = 142
+max = 128
 
 [[goal]]
 figure = "cells_removed"
@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 398
+max = 418
 
 # port budgets, as derived in the constraints
 [[timing.port]]
@@ -119,5 +119,5 @@ reason = "each scan segment ends on a lockup latch that holds its last bit for h
 # release 1.0's low clamp value planted in the patched tile
 [[fault]]
 name = "clamp_gives_0x80"
-build = "sed -i -f tests/cases/clamp_gives_0x80.sed build/eco/source/rtl/cvb_tile_unit.sv"
+build = "sed -i -f tests/cases/clamp_gives_0x80.sed build/eco/source/rtl/cvb_tile.sv"
 fails = "bench:run/test=clamp,seed=1"

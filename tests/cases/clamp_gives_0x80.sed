@@ -1,2 +1,3 @@
-# the clamp's low end at release 1.0's value, -128: the saturated byte as it is
-s/cost <= {saturated\[7:1\], saturated\[0\] | (saturated == 8'h80)};/cost <= saturated;/
+# the clamp's low end at release 1.0's value, -128: the word loads each cost as its
+# unit's register holds it
+s/word_next\[8\*unit\] | cost_floor\[unit\]/word_next[8*unit]/
