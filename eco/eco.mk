@@ -154,10 +154,14 @@ signoff-cvb_tile_eco signoff-cvb_eco: signoff-%:
 	! pgrep -af "[s]ignoff run" | grep -qv -e "--only" -e "--early" || { echo "another whole sign-off is running"; exit 1; }
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
 
-# a picture of the routed ECO tile
+# pictures of the routed ECO tile: as routed, and with the cells that the
+# ECO added in red on release 1.0's cells
 .PHONY: picture-eco-cvb_tile
 picture-eco-cvb_tile:
 	QT_QPA_PLATFORM=offscreen $(call flow_make,cvb_tile,$(FLOW_PICTURE_EXE)) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(abspath flow/scripts/route_picture.tcl) RUN_LOG_NAME_STEM=route_picture
 	mkdir -p runs/pictures
 	cp $(FLOW_WORK)/cvb_tile/reports/asap7/cvb_tile/eco/6_final.png runs/pictures/cvb_tile_eco_route.png
+	python3 scripts/patch_picture.py $(ECO_TILE_RELEASE)/6_final.def $(ECO_TILE_RESULTS)/6_final.def \
+		runs/pictures/cvb_tile_eco_patch.png 600 \
+		$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
