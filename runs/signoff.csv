@@ -22,7 +22,7 @@ cvb_eco,excepted_endpoints,96
 cvb_eco,exceptions,4
 cvb_eco,hold_slack_ns,0.014524
 cvb_eco,period_ns,0.889
-cvb_eco,power_mw,187.28
+cvb_eco,power_mw,187.308
 cvb_eco,setup_slack_ns,0.054024
 cvb_eco,synth_cells,4919
 cvb_eco,timed_endpoints,11488
