@@ -70,7 +70,10 @@ The clamp is symmetric from release 1.1 on, so that a cost can be negated
 without overflow: any ``Q < -127`` gives ``8'h81``. Release 1.0 clamps to
 -128 .. 127, and any ``Q < -128`` gives ``8'h80`` there. Nothing else differs
 between the two releases. Release 1.1 is built as an ECO of release 1.0, as
-the integration notes describe.
+the integration notes describe. Its units' cost registers still hold ``Q``
+clamped to -128 .. 127 (cycle 9 below), and the tile's word register, which
+loads in the next cycle, takes ``8'h81`` for a cost of ``8'h80``. The
+latency and every port are those of release 1.0.
 
 Strips and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
