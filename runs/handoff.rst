@@ -150,11 +150,13 @@ From release 1.1 on, ``make handoff`` builds release 1.1 under
 and ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0 under
 ``build/handoff-1.0/``. The first line of ``manifest.sha256`` and the second
 of ``sources.txt`` name the release. ``scripts/releases.mk`` says where each
-level of each release lies. A level is handed off when its whole sign-off
-passed, or when its only failing items stand open as faults of the sign-off
-command, which ``sources.txt`` then names. In the clone of the first
+level of each release lies. A level is handed off only when its whole
+sign-off passed. Up to the second build of release 1.1 a level whose only
+failing items stood open as faults of the sign-off command was handed off
+too and named in ``sources.txt``; with the ECO top's frozen check now run
+in full, no such item is left, and the rule was removed. The bad input
+``tests/cases/handoff_open_tool``, a report whose only failing item is open
+as a fault of the sign-off command, is refused. In the clone of the first
 build's release run (``3bc62bc``) both hand-offs held 76 files; in that of
 the second build (``6a18c82``) release 1.1's held 76 files again, with the
-ECO's new tile. The bad input
-``tests/cases/handoff_open_not_tool``, a report whose failing item is open
-for another reason, was refused (``runs/release-1.1.rst``).
+ECO's new tile (``runs/release-1.1.rst``).

@@ -103,9 +103,11 @@ Release 1.1
 -----------
 
 ``make signoff`` now goes on to release 1.1 after release 1.0: the ECO
-(``make eco``), the whole sign-off of the ECO's tile and top, the byte
-comparison of the top's layout with release 1.0's, and the project's checks
-of release 1.1. A failed sign-off of the ECO top or a failed check of
+(``make eco``), the whole sign-off of the ECO's tile and top, and the
+project's checks of release 1.1. Up to the second build it also compared
+the top's layout with release 1.0's byte for byte, in place of the top's
+frozen check; that comparison was removed once the frozen check ran in
+full. A failed sign-off of the ECO top or a failed check of
 release 1.1 stops none of the steps after it and fails the rule at the end.
 The clean run of the first build of release 1.1 (``3bc62bc``) took 3,884 s
 and ended with exit 2 on the two items then open for release 1.1. The clean

@@ -222,24 +222,38 @@ Release 1.1
 The ECO's configurations (``runs/eco-cost-clamp.rst``) draw their mutants
 from the patched sources, with the clamp test added to the top-level bench.
 The patched lines move the draw, so each build of release 1.1 draws anew.
-In the whole sign-off runs of ``cvb_tile_eco`` and ``cvb_eco`` of the second
-build (``bb211ff`` and ``6a18c82``, repeated by the release run of
-``6a18c82``):
+In the whole sign-off runs of ``cvb_tile_eco`` and ``cvb_eco`` of the third
+build (``aba5d7b`` and ``c35d330``, with ``--record``):
 
 ============== ========== ============ =============================================
 Level          All        Control      Survivors
 ============== ========== ============ =============================================
-``cvb_tile``   29 of 30   18 of 20     8, 91 (unit 0's scaled register loads while
-                                       idle or held) and 92, as in release 1.0
-``cvb``        28 of 30   19 of 20     3, 34 and 111, as in release 1.0
+``cvb_tile``   28 of 30   18 of 20     9 and 91 (unit 0's scaled register loads
+                                       while idle or held, release 1.0's 8 and
+                                       91); 10 and 103 (below)
+``cvb``        29 of 30   19 of 20     3 and 111, as in release 1.0; 8, 91 and
+                                       109 set aside by sign-off
 ============== ========== ============ =============================================
 
-The first build (``ab88eb9``) caught tile 28 of 30 and 18 of 20 (survivors
-9, 29, 91 and 92 of its own draw, all of release 1.0's kinds), and top 29 of
-30 and 19 of 20 (3 and 111; it did not draw 34).
+Tile mutants 10 and 103 are new lines of release 1.0's kind 92, in the
+patched word load. 10 holds ``word_enable`` at 1 in ``cost_floor``, so bit
+0 of a unit's byte is also set between words where that unit's cost
+register holds ``8'h80``; 103 holds it at 1 as the condition of
+``word_next``, so the word register loads the costs in every cycle. Both
+change ``word_data`` only while ``word_valid`` is low: a load edge has
+``word_enable`` high, so in the cycle after it, when ``word_valid`` is high,
+the word holds what the design loads there. The interface manual defines a
+word only with its pulse, and the writer takes a word only then. This rests
+on reading the two mutants; they were not run at other seeds.
+
+The second build (``bb211ff`` and ``6a18c82``) caught tile 29 of 30 and 18
+of 20 (survivors 8, 91 and 92, all of release 1.0's kinds) and top 28 of 30
+and 19 of 20 (3, 34 and 111). The first build (``ab88eb9``) caught tile 28
+of 30 and 18 of 20 (survivors 9, 29, 91 and 92 of its own draw, all of
+release 1.0's kinds), and top 29 of 30 and 19 of 20 (3 and 111).
 Lines and branches stay at 100% in the tile and 99.2% and 99.1% in the top.
 In the first build the clamp test alone caught 42 of 50 tile mutants and 33
 of 50 top mutants; that was not measured again. The fault
-``clamp_gives_0x80`` of the ECO tile's configuration makes the patched tile
-load the saturated byte as it is, release 1.0's low value, and the clamp
-test fails on it.
+``clamp_gives_0x80`` of the ECO tile's configuration removes the new term
+from the word load, release 1.0's low value, and the clamp test fails on
+it.
