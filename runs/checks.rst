@@ -202,10 +202,13 @@ Release 1.1
 ``make checks check-cases CHECK_RELEASE=1.1`` runs every check above on
 release 1.1's flat routed design, the ECO's tile and top with release 1.0's
 writer, into ``build/checks-eco/``. The reset check reads the patched RTL.
-In the release run of ``6a18c82`` (the second build of release 1.1): flat
-setup +15.3 ps and hold +13.3 ps, 0 of 2,088 ports over their budget (the
-most optimistic 15.8 ps, writer ``cost_data``), 12,064 words at 14 cycles, 16 chains shifted, control outputs
-known from cycle 4, and 25 of 25 design figures met, the tile's utilization
-at 59.8%. The first build's run (``3bc62bc``) gave +36.1 and +13.3 ps and
-missed the tile's utilization at 60.2% (``runs/release-1.1.rst``). Every bad
+In the release run of ``e0b342e`` (the third build of release 1.1): flat
+setup +36.9 ps and hold +13.3 ps, 0 of 2,088 ports over their budget (the
+most optimistic 14.5 ps, writer ``cost_data``), 12,064 words at 14 cycles,
+16 chains shifted, control outputs known from cycle 4, and 25 of 25 design
+figures met, the tile's utilization at 59.8%. The second build's run
+(``6a18c82``) gave flat setup +15.3 ps and hold +13.3 ps, the most
+optimistic port 15.8 ps; the first build's (``3bc62bc``) gave +36.1 and
++13.3 ps and missed the tile's utilization at 60.2%
+(``runs/release-1.1.rst``). Every bad
 input above was refused with the same message.

@@ -27,8 +27,9 @@ third        from ``aba5d7b``           bit 0 of each cost as the word
 ============ ========================== ======================================
 
 Figures below are from the third build's development runs of ``aba5d7b``
-on the release 1.0 build, unless a row names another run. Its release run
-is recorded in ``runs/release-1.1.rst``.
+to ``c35d330`` on the release 1.0 build, unless a row names another run.
+The release run of ``e0b342e`` (``runs/release-1.1.rst``) rebuilt the
+ECO's tile and top DEFs byte for byte and met every recorded figure.
 
 The patch
 ---------

@@ -112,5 +112,7 @@ release 1.1 stops none of the steps after it and fails the rule at the end.
 The clean run of the first build of release 1.1 (``3bc62bc``) took 3,884 s
 and ended with exit 2 on the two items then open for release 1.1. The clean
 run of the second build (``6a18c82``) took 4,389 s and ended with exit 2 on
-the one item still open, the ECO top's frozen check ('tool:'). Release 1.0
-passed as before in both (``runs/release-1.1.rst``).
+the one item then open, the ECO top's frozen check ('tool:'). The clean
+run of the third build (``e0b342e``) took 4,253 s and ended with exit 0:
+every level of both releases gave ``SIGNOFF PASS`` and every check passed.
+Release 1.0 passed as before in all three (``runs/release-1.1.rst``).

@@ -12,8 +12,8 @@ a trial whose settings were not committed (``runs/route-cvb_writer.rst``
 gives them). Sign-off areas of the top are its
 own cells alone, those of the partitions include the writer's SRAMs. ECO
 rows are release 1.1's stages on release 1.0's databases
-(``runs/eco-cost-clamp.rst``), the first build up to ``ab88eb9`` and the
-second from ``bb211ff``: the ECO route's overflow is what the
+(``runs/eco-cost-clamp.rst``), the first build up to ``ab88eb9``, the
+second from ``bb211ff`` and the third from ``aba5d7b``: the ECO route's overflow is what the
 incremental global route found already in the routed tile's wires, and the
 ECO report is the top's final report against the ECO tile's views.
 
@@ -72,4 +72,10 @@ cvb_tile_eco bb211ff   ECO route     +10.3     0          +13.5  1        0     
 cvb_tile_eco bb211ff   sign-off      +21.7     0          +13.3  n/a      0     3,232
 cvb_eco      6a18c82   ECO report    +53.7     0          +14.6  n/a      0     84,363
 cvb_eco      6a18c82   sign-off      +54.0     0          +14.5  n/a      0     1,714
+cvb_tile_eco none      ECO route     +1.6      0          +13.5  1        0     3,253
+cvb_tile_eco aba5d7b   synthesis     -32.5     -965       n/a    n/a      n/a   2,753.9
+cvb_tile_eco aba5d7b   ECO route     +36.5     0          +13.5  0        0     3,252
+cvb_tile_eco aba5d7b   sign-off      +41.1     0          +13.3  n/a      0     3,232
+cvb_eco      aba5d7b   ECO report    +53.7     0          +14.6  n/a      0     84,363
+cvb_eco      c35d330   sign-off      +54.0     0          +14.5  n/a      0     1,714
 ============ ========= ============= ========= ========== ====== ======== ===== ==========
