@@ -20,24 +20,25 @@ Releases
 
 Release 1.1 is release 1.0 with a symmetric cost clamp (-127 .. 127, see
 the specification's cost definition), built as an ECO on release 1.0's
-routed databases. Only the tile's layout changed: the 16 cost registers of
-each tile took new input cones of 71 gates and 9 repair buffers, placed in
+routed databases. Only the tile's layout changed: each tile's word register
+takes ``8'h81`` for a cost of ``8'h80`` through 64 new gates, placed in
 free sites and routed, while every cell of release 1.0 kept its size and
-place and none was removed. The top's own layout is release 1.0's byte for
-byte, and its GDS is merged with the new tile. Ports, pins, outline, LEF,
-clock structure, constraints and budgets are the same in both releases. In
-the release run of ``6a18c82`` (``runs/release-1.1.rst``) the top's
-function-mode slacks and IR drop figures did not change, its workload power
-is 187.28 mW against 187.26, the tile's own setup slack is +21.7 ps against
-+41.1, and flat setup across the levels is +15.3 ps against +36.2. The
-figures below hold for both releases unless a table names release 1.1.
-Release 1.1 is not signed off at the release bars on one item: the top's
-frozen check cannot run on a layout equal to its start, a fault of the
-sign-off command that stands open in ``signoff/pending``.
+place and none was removed. The top's own layout is release 1.0's, as its
+frozen check against release 1.0's routed top shows, and its GDS is merged
+with the new tile. Ports, pins, outline, LEF, clock structure, latency,
+constraints and budgets are the same in both releases. In the release run
+of ``e0b342e`` (``runs/release-1.1.rst``) every level of both releases gave
+``SIGNOFF PASS``. The top's function-mode slacks and IR drop figures did
+not change, its workload power is 187.31 mW against 187.26, the tile's own
+setup slack is +41.1 ps as in release 1.0, and flat setup across the levels
+is +36.9 ps against +36.2. The figures below hold for both releases unless
+a table names release 1.1.
 
-An earlier build of release 1.1 (``3bc62bc``, tag ``v1.1``) copied cones of
-288 gates and left the tile at 60.2% utilization. It is superseded, and its
-hand-off should not be used.
+Two earlier builds of release 1.1 are superseded, and their hand-offs
+should not be used: ``3bc62bc`` (tag ``v1.1``), which left the tile at
+60.2% utilization, and ``6a18c82`` (tag ``v1.1.1``), whose new cones cut
+the tile's setup slack to +21.7 ps and whose top's frozen check did not
+run.
 
 Placement
 ---------
@@ -301,10 +302,6 @@ File                            Content
 
 Open items
 ----------
-
-- Release 1.1 is not signed off, for the one reason given under
-  "Releases". Its tile passed its whole sign-off, and every other check of
-  its top and of its flat design passed.
 
 - No metal fill was added. The rows hold filler and decap cells, and the
   top adds filler cells alone after routing.
