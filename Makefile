@@ -35,6 +35,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call content_stamp,equiv-$(level),tools/e
 -include flow/flow.mk
 -include flow/cvb/cvb.mk
 include eco/eco.mk
+include lp/lp.mk
 include tools/tools.mk
 -include scripts/checks.mk
 

@@ -1,0 +1,144 @@
+# Release 1.2: leakage recovery on release 1.1's routed databases. LVT cells
+# become their RVT twins where timing allows; no cell moves and no wire
+# changes. Each level is flow variant lp; releases 1.0 and 1.1 stay as built.
+LP_DIR := build/lp
+
+# the guard of setup slack on the flow's extraction, in ps, below which no
+# endpoint may fall unless it stood lower in release 1.1
+LP_SETUP_GUARD_PS := 35
+
+# cells with this much slack over the guard are swapped first, by slack
+LP_FREE_PS := 60
+
+# where each level of release 1.1 lies
+lp_release_results = $(if $(filter cvb_writer,$(1)),$(call flow_results,$(1)),$(FLOW_WORK)/$(1)/results/asap7/$(1)/eco)
+lp_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/lp
+lp_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/lp
+lp_logs = $(FLOW_WORK)/$(1)/logs/asap7/$(1)/lp
+lp_make = $(call flow_make,$(1),$(OPENROAD_EXE)) FLOW_VARIANT=lp
+
+.PHONY: lp-cvb_tile lp-cvb_writer
+lp-cvb_tile lp-cvb_writer: lp-%:
+	test -f $(call lp_release_results,$*)/6_final.odb -a -f $(call lp_release_results,$*)/6_final.spef
+	rm -rf $(call lp_results,$*) $(call lp_logs,$*) $(call lp_reports,$*)
+	mkdir -p $(call lp_results,$*)
+	cp $(call lp_release_results,$*)/6_final.odb $(call lp_results,$*)/6_0_release.odb
+	cp $(call lp_release_results,$*)/6_final.sdc $(call lp_results,$*)/6_0_release.sdc
+	$(call lp_make,$*) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
+		LP_SDC=$(abspath constraints/$*_func.sdc) LP_RELEASE_SPEF=$(call lp_release_results,$*)/6_final.spef \
+		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
+	cp $(call lp_results,$*)/6_0_release.sdc $(call lp_results,$*)/6_1_fill.sdc
+	cp $(call lp_results,$*)/6_0_release.sdc $(call lp_results,$*)/6_final.sdc
+	$(call lp_make,$*) do-6_report
+	$(call lp_make,$*) do-gds
+
+# each partition's release 1.2 views for the top, each corner in a session of
+# its own and without the constraints' driving cells; the LEF must equal
+# release 1.1's, since no pin or obstruction changes
+LP_VIEWS := $(FLOW_WORK)/abstract-lp
+lp_release_views = $(if $(filter cvb_writer,$(1)),$(ABSTRACT_WORK),$(ECO_VIEWS))
+
+.PHONY: views-lp-cvb_tile views-lp-cvb_writer
+views-lp-cvb_tile views-lp-cvb_writer: views-lp-%:
+	test -f $(call lp_results,$*)/6_final.odb -a -f $(call lp_results,$*)/6_final.spef
+	rm -rf $(LP_VIEWS)/$*
+	mkdir -p $(LP_VIEWS)/$*
+	for sdc in $*_func.sdc $*_ports.sdc; do \
+		sed '/^set_driving_cell/d' constraints/$$sdc > $(LP_VIEWS)/$*/$$sdc; \
+	done
+	echo $(call lp_results,$*)/6_final.odb > $(LP_VIEWS)/$*/source.txt
+	$(call lp_make,$*) run RUN_SCRIPT=$(abspath flow/scripts/abstract_lef.tcl) \
+		RUN_LOG_NAME_STEM=views_lef ABSTRACT_DIR=$(LP_VIEWS)/$* ABSTRACT_DATABASE=$(call lp_results,$*)/6_final.odb
+	for corner in slow typical fast; do \
+		$(call lp_make,$*) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+			VIEW_SDC=$(LP_VIEWS)/$*/$*_func.sdc VIEW_DIR=$(LP_VIEWS)/$* || exit 1; \
+	done
+	cmp $(LP_VIEWS)/$*/$*.lef $(call lp_release_views,$*)/$*/$*.lef
+
+# The top's own cells, swapped against the release 1.2 partition views, from
+# release 1.1's routed top, and its GDS merged with theirs.
+LP_TOP_GDS := $(call lp_results,cvb_tile)/6_final.gds $(call lp_results,cvb_writer)/6_final.gds
+lp_top_make = $(top_make) OPENROAD_EXE=$(OPENROAD_EXE) FLOW_VARIANT=lp PARTITION_VIEWS=$(LP_VIEWS) \
+	ADDITIONAL_GDS='$(abspath $(LP_TOP_GDS))'
+
+.PHONY: lp-cvb
+lp-cvb:
+	test -f $(ECO_TOP_RESULTS)/6_final.odb -a -f $(ECO_TOP_RESULTS)/6_final.spef
+	test -f $(LP_VIEWS)/cvb_tile/cvb_tile_slow.lib -a -f $(LP_VIEWS)/cvb_writer/cvb_writer_fast.lib
+	rm -rf $(call lp_results,cvb) $(call lp_logs,cvb) $(call lp_reports,cvb)
+	mkdir -p $(call lp_results,cvb)
+	cp $(ECO_TOP_RESULTS)/6_final.odb $(call lp_results,cvb)/6_0_release.odb
+	cp $(ECO_TOP_RESULTS)/6_final.sdc $(call lp_results,cvb)/6_0_release.sdc
+	$(lp_top_make) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
+		LP_SDC=$(abspath constraints/cvb_func.sdc) LP_RELEASE_SPEF=$(abspath $(ECO_TOP_RESULTS)/6_final.spef) \
+		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
+	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_1_fill.sdc
+	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_final.sdc
+	$(lp_top_make) do-6_report
+	$(lp_top_make) do-gds
+
+# the whole sign-off of each level of release 1.2, one at a time
+.PHONY: signoff-cvb_tile_lp signoff-cvb_writer_lp signoff-cvb_lp
+signoff-cvb_tile_lp signoff-cvb_writer_lp signoff-cvb_lp: signoff-%:
+	! pgrep -af "[s]ignoff run" | grep -qv -e "--only" -e "--early" || { echo "another whole sign-off is running"; exit 1; }
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
+
+# Leakage of every placed cell from the kit's Liberty at TT and at SS, 100 C,
+# by threshold class and group, for releases 1.1 and 1.2 of each level.
+LP_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+lp_libs = $(foreach group,AO OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(LP_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(foreach vt,LVT RVT SLVT,$(LP_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+		$(LP_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LP_TABLE_RUNS := cvb_tile:eco cvb_tile:lp cvb_writer:base cvb_writer:lp cvb:eco cvb:lp
+
+.PHONY: leakage-table leakage-table-cases
+leakage-table:
+	mkdir -p $(LP_DIR)
+	printf '%s\n' $(call lp_libs,TT) > $(LP_DIR)/libs_TT.txt
+	printf '%s\n' $(call lp_libs,SS) > $(LP_DIR)/libs_SS.txt
+	for run in $(LP_TABLE_RUNS); do \
+		level=$${run%:*}; variant=$${run#*:}; \
+		python3 scripts/leakage_table.py $$level $(FLOW_WORK)/$$level/results/asap7/$$level/$$variant/6_final.def \
+			$(LP_DIR)/leakage_$${level}_$$variant.csv $(LP_DIR)/libs_TT.txt $(LP_DIR)/libs_SS.txt \
+			'fakeram*' cvb_tile cvb_writer || exit 1; \
+	done
+
+# a placed cell that no Liberty file holds must be refused
+leakage-table-cases: leakage-table
+	! python3 scripts/leakage_table.py bad tests/cases/leakage_unknown_cell.def $(LP_DIR)/bad.csv \
+		$(LP_DIR)/libs_TT.txt $(LP_DIR)/libs_SS.txt
+	echo "leakage table: a cell missing from the Liberty is refused"
+
+# the routed tile of release 1.2 coloured by threshold class, with the LVT
+# cells outlined whose worst path stood within 10 ps of the guard
+.PHONY: picture-lp-cvb_tile
+picture-lp-cvb_tile:
+	mkdir -p runs/pictures
+	awk -F'\t' 'NR > 1 && $$4 !~ /^swapped/ && $$3 < $(LP_SETUP_GUARD_PS) + 10 { print $$1 }' \
+		$(call lp_reports,cvb_tile)/lp_cells.tsv > $(call lp_reports,cvb_tile)/lp_critical.txt
+	python3 scripts/vt_picture.py $(call lp_results,cvb_tile)/6_final.def runs/pictures/cvb_tile_lp_vt.png 600 \
+		$(call lp_reports,cvb_tile)/lp_critical.txt \
+		$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Each level's GDS against release 1.1's: the same cells, references and
+# shapes, save the masters of the swapped cells, whose pairs differ only on
+# the kit's implant layers. A moved wire and an SLVT master must be refused.
+LP_GDS_RUNS := cvb_tile:eco:lp cvb_writer:base:lp cvb:eco:lp
+.PHONY: gds-implant-diff gds-implant-diff-cases
+gds-implant-diff:
+	for run in $(LP_GDS_RUNS); do \
+		level=$${run%%:*}; rest=$${run#*:}; old=$${rest%:*}; new=$${rest#*:}; \
+		python3 scripts/gds_implant_diff.py $(FLOW_WORK)/$$level/results/asap7/$$level/$$old/6_final.gds \
+			$(FLOW_WORK)/$$level/results/asap7/$$level/$$new/6_final.gds $$level $(LP_DIR)/gds_$$level.txt || exit 1; \
+	done
+
+gds-implant-diff-cases:
+	mkdir -p $(LP_DIR)/gds-bad
+	python3 tests/cases/gds_moved_wire.py $(call lp_results,cvb_tile)/6_final.gds cvb_tile $(LP_DIR)/gds-bad
+	python3 scripts/gds_implant_diff.py $(call lp_release_results,cvb_tile)/6_final.gds $(LP_DIR)/gds-bad/copy.gds \
+		cvb_tile $(LP_DIR)/gds-bad/copy.txt
+	! python3 scripts/gds_implant_diff.py $(call lp_release_results,cvb_tile)/6_final.gds $(LP_DIR)/gds-bad/moved_wire.gds \
+		cvb_tile $(LP_DIR)/gds-bad/moved_wire.txt
+	! python3 scripts/gds_implant_diff.py $(call lp_release_results,cvb_tile)/6_final.gds $(LP_DIR)/gds-bad/sl_master.gds \
+		cvb_tile $(LP_DIR)/gds-bad/sl_master.txt

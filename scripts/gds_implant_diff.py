@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+import collections
+import os
+import re
+import sys
+import xml.etree.ElementTree as xml
+
+import klayout.db as db
+
+LVT = "_ASAP7_75t_L"
+RVT = "_ASAP7_75t_R"
+STANDARD_CELL = "_ASAP7_75t_"
+IMPLANT_NAME = re.compile(r"vt\b|implant|threshold", re.IGNORECASE)
+platform = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
+layer_properties = f"{platform}/KLayout/asap7.lyp"
+
+
+class Unreadable(Exception):
+    pass
+
+
+def kit_layers(path):
+    try:
+        tree = xml.parse(path)
+    except (OSError, xml.ParseError) as error:
+        raise Unreadable(f"cannot read the kit's layer properties {path}: {error}")
+    names = {}
+    for entry in tree.iter("properties"):
+        source = re.match(r"(\d+)/(\d+)", entry.findtext("source") or "")
+        if source:
+            names[(int(source[1]), int(source[2]))] = re.sub(r"^\d+\s*/\s*\d+\s*", "", entry.findtext("name") or "").strip()
+    implant = {key for key, name in names.items() if IMPLANT_NAME.search(name)}
+    if not implant:
+        raise Unreadable(f"{path} names no threshold or implant layer")
+    return names, implant
+
+
+def read(path):
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    if not layout.cells():
+        raise Unreadable(f"{path} holds no cell")
+    return layout
+
+
+def layer_keys(layout):
+    return {(info.layer, info.datatype) for info in layout.layer_infos()}
+
+
+def layer_name(key, names):
+    return f"{key[0]}/{key[1]}" + (f" {names[key]}" if key in names else "")
+
+
+def shape_list(layout, cell, key, flat):
+    index = layout.find_layer(*key)
+    if index is None:
+        return []
+    shapes = []
+    walk = cell.begin_shapes_rec(index)
+    if not flat:
+        walk.max_depth = 0
+    while not walk.at_end():
+        shape, trans = walk.shape(), walk.trans()
+        if shape.is_text():
+            signature = f"text {shape.text.transformed(trans)}"
+        else:
+            signature = str(shape.polygon.transformed(trans))
+        if shape.prop_id:
+            signature += f" {sorted(shape.properties().items(), key=str)}"
+        shapes.append(signature)
+        walk.next()
+    return sorted(shapes)
+
+
+def differing_layers(old, new, old_cell, new_cell, flat):
+    differ, repeated = {}, set()
+    for key in sorted(layer_keys(old) | layer_keys(new)):
+        before = collections.Counter(shape_list(old, old_cell, key, flat))
+        after = collections.Counter(shape_list(new, new_cell, key, flat))
+        if before == after:
+            continue
+        gone, added = before - after, after - before
+        # The kit's L library draws some M1 pin labels twice where the R library draws them once,
+        # so a master pair whose texts differ only in how often they repeat is kept apart, not failed.
+        if flat and set(before) == set(after) and all(shape.startswith("text ") for shape in gone + added):
+            repeated.add(key)
+        else:
+            differ[key] = (sum(gone.values()), sum(added.values()))
+    return differ, repeated
+
+
+def references(cell):
+    refs = []
+    for inst in cell.each_inst():
+        array = (str(inst.a), str(inst.b), inst.na, inst.nb) if inst.is_regular_array() else ()
+        place = (str(inst.cplx_trans), array, repr(sorted(inst.properties().items(), key=str)))
+        name = inst.cell.name
+        canonical = name[:-len(LVT)] + RVT if name.endswith(LVT) else name
+        refs.append((place, canonical, name))
+    return sorted(refs)
+
+
+def compare_references(old_cell, new_cell, swaps, problems):
+    before, after = references(old_cell), references(new_cell)
+    placed_before = collections.Counter(ref[:2] for ref in before)
+    placed_after = collections.Counter(ref[:2] for ref in after)
+    if placed_before != placed_after:
+        gone = sorted((placed_before - placed_after).elements())
+        added = sorted((placed_after - placed_before).elements())
+        example = "; ".join(f"{name} at {place[0]} {place[2]}" for place, name in (gone + added)[:3])
+        problems.append(f"{old_cell.name}: {len(gone)} references removed or moved and {len(added)} added or moved"
+                        f" (not an L to R swap), e.g. {example}")
+        return len(before), 0
+    changed = 0
+    for (place, _, old_name), (_, _, new_name) in zip(before, after):
+        if old_name == new_name:
+            continue
+        if old_name.endswith(LVT) and new_name == old_name[:-len(LVT)] + RVT:
+            swaps[(old_name, new_name)] += 1
+            changed += 1
+        else:
+            problems.append(f"{old_cell.name}: {old_name} became {new_name} at {place[0]} {place[2]}")
+    return len(before), changed
+
+
+def main():
+    if len(sys.argv) != 5:
+        print("usage: gds_implant_diff.py OLD.gds NEW.gds TOPCELL REPORT.txt")
+        sys.exit(1)
+    old_path, new_path, top, report_path = sys.argv[1:5]
+    lines = [f"gds implant diff: {old_path} against {new_path}, top cell {top}"]
+    problems = []
+
+    def finish():
+        verdict = "PASS" if not problems else f"FAIL, {len(problems)} problems: " + " | ".join(problems[:8])
+        lines.append(f"gds implant diff: {verdict}")
+        with open(report_path, "w") as report:
+            report.write("\n".join(lines) + "\n")
+        print("\n".join(line for line in lines if not line.startswith(" ")))
+        sys.exit(1 if problems else 0)
+
+    try:
+        names, implant = kit_layers(layer_properties)
+        old, new = read(old_path), read(new_path)
+    except Unreadable as error:
+        problems.append(str(error))
+        finish()
+    lines.append("implant layers, named in " + layer_properties + ": "
+                 + ", ".join(layer_name(key, names) for key in sorted(implant)))
+
+    # the files and their top cell
+    if old.dbu != new.dbu:
+        problems.append(f"database units differ, {old.dbu} against {new.dbu}")
+        finish()
+    for path, layout in ((old_path, old), (new_path, new)):
+        tops = sorted(cell.name for cell in layout.top_cells())
+        if tops != [top]:
+            problems.append(f"{path} has the top cells {', '.join(tops)}, not {top} alone")
+    if problems:
+        finish()
+
+    # own shapes and references of every cell named in both files
+    old_names = {cell.name for cell in old.each_cell()}
+    new_names = {cell.name for cell in new.each_cell()}
+    common = sorted(old_names & new_names)
+    swaps = collections.Counter()
+    changed_refs = {}
+    shape_cells = reference_count = reference_problems = 0
+    for name in common:
+        old_cell, new_cell = old.cell(name), new.cell(name)
+        differ, _ = differing_layers(old, new, old_cell, new_cell, flat=False)
+        for key, (gone, added) in differ.items():
+            problems.append(f"{name} own shapes on {layer_name(key, names)}: {gone} only in OLD, {added} only in NEW")
+        shape_cells += bool(differ)
+        before = len(problems)
+        count, changed = compare_references(old_cell, new_cell, swaps, problems)
+        reference_problems += len(problems) - before
+        reference_count += count
+        if changed:
+            changed_refs[name] = changed
+    top_shapes = sum(old.cell(top).shapes(index).size() for index in old.layer_indexes())
+    lines.append(f"own shapes: {len(common)} cells named in both files compared layer by layer, "
+                 f"{top_shapes} in {top} itself, {shape_cells} cells differ")
+    lines.append(f"references: {reference_count} compared in those cells, "
+                 f"{sum(changed_refs.values())} swapped from L to R masters, {reference_problems} cells with other changes")
+    for name, changed in sorted(changed_refs.items()):
+        lines.append(f"  {name}: {changed} references swapped")
+
+    # cells in one file only must be the masters of a swap
+    swapped_old = {old_name for old_name, _ in swaps}
+    swapped_new = {new_name for _, new_name in swaps}
+    for path, alone, allowed in ((old_path, old_names - new_names, swapped_old),
+                                 (new_path, new_names - old_names, swapped_new)):
+        stray = sorted(alone - allowed)
+        if stray:
+            problems.append(f"{len(stray)} cells only in {path} and in no swap: {', '.join(stray[:5])}")
+    lines.append(f"cells in one file only: {len(old_names - new_names)} in OLD, {len(new_names - old_names)} in NEW")
+
+    # the L and R master of each swap, flattened
+    layer_pairs = collections.Counter()
+    label_pairs = collections.Counter()
+    for old_name, new_name in sorted(swaps):
+        differ, repeated = differing_layers(old, new, old.cell(old_name), new.cell(new_name), flat=True)
+        layer_pairs.update(differ.keys())
+        label_pairs.update(repeated)
+        outside = [layer_name(key, names) for key in differ if key not in implant]
+        if outside:
+            problems.append(f"{old_name} and {new_name} differ outside the implant layers, on {', '.join(outside)}")
+        if not differ:
+            problems.append(f"{old_name} and {new_name} are drawn alike, so NEW does not hold the R master's layout")
+    lines.append(f"swapped masters: {len(swaps)} L/R pairs compared flattened, differing on "
+                 + (", ".join(f"{layer_name(key, names)} ({count} pairs)" for key, count in sorted(layer_pairs.items()))
+                    or "no layer"))
+    if label_pairs:
+        lines.append("labels drawn twice in one master of a pair and once in the other, accepted: "
+                     + ", ".join(f"{layer_name(key, names)} ({count} pairs)" for key, count in sorted(label_pairs.items())))
+    for (old_name, new_name), count in sorted(swaps.items()):
+        lines.append(f"  {old_name} -> {new_name}: {count} references")
+    finish()
+
+
+if __name__ == "__main__":
+    main()
