@@ -205,7 +205,21 @@ What was not done
   budgets, latency, scan, reset, design figures): ``scripts/releases.mk``
   does not yet know release 1.2.
 - The number of endpoints within 5 ps of the worst setup slack at each level.
-- ``make handoff`` for release 1.2 and ``make gds-implant-diff`` (the LEF
-  comparison ran: both partitions' release 1.2 LEFs equal release 1.1's,
-  ``cmp`` in ``views-lp-cvb_tile`` and ``views-lp-cvb_writer``).
+- ``make handoff`` for release 1.2 and its views' comparison. The
+  partitions' views were compared: both release 1.2 LEFs equal release
+  1.1's (``cmp`` in ``views-lp-cvb_tile`` and ``views-lp-cvb_writer``).
+- The GDS comparison is done for the partitions only. ``make
+  gds-implant-diff`` (``scripts/gds_implant_diff.py``, KLayout) compares
+  every cell named in both files layer by layer, every reference's place
+  and master, and each swapped L/R master pair flattened against the kit's
+  implant layers. The tile (5,162 references swapped, 69 master pairs) and
+  the writer (1,374, 57 pairs) PASS: their pairs differ only on 98/0, LVT
+  drawing, apart from M1 pin labels that the kit's L masters draw twice.
+  The top FAILS, with 43 cells whose own shapes differ: an RVT master such
+  as ``AND2x4_ASAP7_75t_R`` holds no shapes in release 1.1's top GDS and
+  the kit's full layout in release 1.2's, and 15 of its 82 pairs then
+  differ on every drawn layer. The cause has not been found; whether
+  release 1.1's top GDS holds empty RVT masters is open. The checker's bad
+  inputs (a moved M2 wire and an SLVT master, ``make
+  gds-implant-diff-cases``) were not run in this build.
 - The release run and the tag.
