@@ -72,9 +72,12 @@ $(PARTITIONS:%=early-placed-%): early-placed-%:
 # runs), then the project's own checks on the flat routed design. The three
 # syntheses and the two partitions' layouts run side by side, four threads
 # each. Release 1.1 follows as an ECO on those databases, with the same
-# sign-off and checks. A failed sign-off of the ECO top or a failed check of
-# release 1.1 stops none of the checks after it, and fails the rule at the
-# end.
+# sign-off and checks. Release 1.2 follows as an implant-only ECO on release
+# 1.1's databases: the swap stage of each partition, their views, the top's
+# swap, the sign-off of each level, the checks on its flat design and the
+# leakage record's tables. A failed sign-off of the ECO top or of a level of
+# release 1.2, or a failed check of release 1.1 or 1.2, stops none of the
+# steps after it, and fails the rule at the end.
 .PHONY: signoff $(PARTITIONS:%=layout-%)
 signoff:
 	$(MAKE) -j3 synth
@@ -92,6 +95,15 @@ signoff:
 	rm -f $(ECO_DIR)/failed.txt
 	$(MAKE) signoff-cvb_eco || echo "signoff-cvb_eco failed" >> $(ECO_DIR)/failed.txt
 	$(MAKE) -k checks check-cases CHECK_RELEASE=1.1 || echo "release 1.1 checks failed" >> $(ECO_DIR)/failed.txt
+	$(MAKE) -j2 lp-cvb_tile lp-cvb_writer
+	$(MAKE) -j2 views-lp-cvb_tile views-lp-cvb_writer
+	$(MAKE) lp-cvb
+	for level in cvb_tile_lp cvb_writer_lp cvb_lp; do \
+		$(MAKE) signoff-$$level || echo "signoff-$$level failed" >> $(ECO_DIR)/failed.txt; \
+	done
+	$(MAKE) -k checks check-cases CHECK_RELEASE=1.2 || echo "release 1.2 checks failed" >> $(ECO_DIR)/failed.txt
+	$(MAKE) -k leakage-table leakage-table-cases gds-implant-diff gds-implant-diff-cases lp-profiles \
+		|| echo "release 1.2 records failed" >> $(ECO_DIR)/failed.txt
 	! cat $(ECO_DIR)/failed.txt 2> /dev/null
 
 # The flow's own makefile is not safe under parallel jobs, so each layout

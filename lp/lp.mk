@@ -10,6 +10,15 @@ LP_SETUP_GUARD_PS := 35
 # cells with this much slack over the guard are swapped first, by slack
 LP_FREE_PS := 60
 
+# The stage times release 1.1 with sign-off's extraction of each corner
+# (SS.spef for setup, FF.spef for hold), so that the guard stands in the
+# terms of the margin policy, each level's own sign-off. The wires do not
+# change, so that extraction holds for release 1.2 too. LP_PARASITICS=flow
+# takes the flow's single extraction for both corners instead.
+LP_PARASITICS ?= signoff
+lp_release_signoff = build/signoff/$(if $(filter cvb_writer,$(1)),cvb_writer,$(1)_eco)
+lp_spef = $(if $(filter signoff,$(LP_PARASITICS)),$(abspath $(call lp_release_signoff,$(1))/parasitics/$(2).spef),$(abspath $(call lp_release_results,$(1))/6_final.spef))
+
 # where each level of release 1.1 lies
 lp_release_results = $(if $(filter cvb_writer,$(1)),$(call flow_results,$(1)),$(FLOW_WORK)/$(1)/results/asap7/$(1)/eco)
 lp_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/lp
@@ -19,13 +28,13 @@ lp_make = $(call flow_make,$(1),$(OPENROAD_EXE)) FLOW_VARIANT=lp
 
 .PHONY: lp-cvb_tile lp-cvb_writer
 lp-cvb_tile lp-cvb_writer: lp-%:
-	test -f $(call lp_release_results,$*)/6_final.odb -a -f $(call lp_release_results,$*)/6_final.spef
+	test -f $(call lp_release_results,$*)/6_final.odb -a -f $(call lp_spef,$*,SS) -a -f $(call lp_spef,$*,FF)
 	rm -rf $(call lp_results,$*) $(call lp_logs,$*) $(call lp_reports,$*)
 	mkdir -p $(call lp_results,$*)
 	cp $(call lp_release_results,$*)/6_final.odb $(call lp_results,$*)/6_0_release.odb
 	cp $(call lp_release_results,$*)/6_final.sdc $(call lp_results,$*)/6_0_release.sdc
 	$(call lp_make,$*) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
-		LP_SDC=$(abspath constraints/$*_func.sdc) LP_RELEASE_SPEF=$(call lp_release_results,$*)/6_final.spef \
+		LP_SDC=$(abspath constraints/$*_func.sdc) LP_SPEF_SLOW=$(call lp_spef,$*,SS) LP_SPEF_FAST=$(call lp_spef,$*,FF) \
 		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
 	cp $(call lp_results,$*)/6_0_release.sdc $(call lp_results,$*)/6_1_fill.sdc
 	cp $(call lp_results,$*)/6_0_release.sdc $(call lp_results,$*)/6_final.sdc
@@ -64,14 +73,14 @@ lp_top_make = $(top_make) OPENROAD_EXE=$(OPENROAD_EXE) FLOW_VARIANT=lp PARTITION
 
 .PHONY: lp-cvb
 lp-cvb:
-	test -f $(ECO_TOP_RESULTS)/6_final.odb -a -f $(ECO_TOP_RESULTS)/6_final.spef
+	test -f $(ECO_TOP_RESULTS)/6_final.odb -a -f $(call lp_spef,cvb,SS) -a -f $(call lp_spef,cvb,FF)
 	test -f $(LP_VIEWS)/cvb_tile/cvb_tile_slow.lib -a -f $(LP_VIEWS)/cvb_writer/cvb_writer_fast.lib
 	rm -rf $(call lp_results,cvb) $(call lp_logs,cvb) $(call lp_reports,cvb)
 	mkdir -p $(call lp_results,cvb)
 	cp $(ECO_TOP_RESULTS)/6_final.odb $(call lp_results,cvb)/6_0_release.odb
 	cp $(ECO_TOP_RESULTS)/6_final.sdc $(call lp_results,cvb)/6_0_release.sdc
 	$(lp_top_make) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
-		LP_SDC=$(abspath constraints/cvb_func.sdc) LP_RELEASE_SPEF=$(abspath $(ECO_TOP_RESULTS)/6_final.spef) \
+		LP_SDC=$(abspath constraints/cvb_func.sdc) LP_SPEF_SLOW=$(call lp_spef,cvb,SS) LP_SPEF_FAST=$(call lp_spef,cvb,FF) \
 		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_1_fill.sdc
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_final.sdc
@@ -142,3 +151,29 @@ gds-implant-diff-cases:
 		cvb_tile $(LP_DIR)/gds-bad/moved_wire.txt
 	! python3 scripts/gds_implant_diff.py $(call lp_release_results,cvb_tile)/6_final.gds $(LP_DIR)/gds-bad/sl_master.gds \
 		cvb_tile $(LP_DIR)/gds-bad/sl_master.txt
+
+# Slack profile of each level in releases 1.1 and 1.2, on each release's
+# sign-off extraction: worst setup at SS and hold at FF, the endpoints
+# within 5 ps of the worst setup slack, and a histogram of endpoint slack
+# with the cells of each threshold class on it.
+lp_profile_signoff = $(if $(filter 1.2,$(2)),build/signoff/$(1)_lp,$(call lp_release_signoff,$(1)))
+lp_profile_database = $(if $(filter 1.2,$(2)),$(call lp_results,$(1)),$(call lp_release_results,$(1)))/6_final.odb
+lp_profile_make = $(if $(filter cvb,$(1)),$(if $(filter 1.2,$(2)),$(lp_top_make),$(eco_top_make)),$(call lp_make,$(1)))
+LP_PROFILES := $(foreach level,cvb_tile cvb_writer cvb,$(level)-1.1 $(level)-1.2)
+
+.PHONY: lp-profiles $(LP_PROFILES:%=lp-profile-%)
+lp-profiles: $(LP_PROFILES:%=lp-profile-%)
+
+define lp_profile_rule
+lp-profile-$(1)-$(2):
+	mkdir -p $(LP_DIR)
+	test -f $(call lp_profile_database,$(1),$(2)) -a -f $(call lp_profile_signoff,$(1),$(2))/parasitics/SS.spef
+	$(call lp_profile_make,$(1),$(2)) run RUN_SCRIPT=$(abspath flow/scripts/slack_profile.tcl) \
+		RUN_LOG_NAME_STEM=profile_$(2) PROFILE_DATABASE=$(abspath $(call lp_profile_database,$(1),$(2))) \
+		PROFILE_SDC=$(abspath constraints/$(1)_func.sdc) \
+		PROFILE_SPEF_SLOW=$(abspath $(call lp_profile_signoff,$(1),$(2))/parasitics/SS.spef) \
+		PROFILE_SPEF_FAST=$(abspath $(call lp_profile_signoff,$(1),$(2))/parasitics/FF.spef) \
+		PROFILE_OUT=$(abspath $(LP_DIR)/profile_$(1)_$(2).txt)
+	cat $(LP_DIR)/profile_$(1)_$(2).txt
+endef
+$(foreach level,cvb_tile cvb_writer cvb,$(foreach release,1.1 1.2,$(eval $(call lp_profile_rule,$(level),$(release)))))

@@ -55,6 +55,21 @@ cvb_tile_eco,setup_slack_ns,0.041106
 cvb_tile_eco,synth_cells,19760
 cvb_tile_eco,timed_endpoints,12352
 cvb_tile_eco,wire_length_um,98436.5
+cvb_tile_lp,bench_latency_cycles,14
+cvb_tile_lp,bench_strip_cycles,2032
+cvb_tile_lp,cell_area_um2,3231.69
+cvb_tile_lp,core_area_um2,5440.56
+cvb_tile_lp,die_area_um2,5619.77
+cvb_tile_lp,excepted_endpoints,0
+cvb_tile_lp,exceptions,2
+cvb_tile_lp,hold_slack_ns,0.013322
+cvb_tile_lp,period_ns,0.889
+cvb_tile_lp,power_mw,7.25284
+cvb_tile_lp,setup_slack_ns,0.035077
+cvb_tile_lp,std_cell_leakage_mw,0.00637934
+cvb_tile_lp,synth_cells,19760
+cvb_tile_lp,timed_endpoints,12352
+cvb_tile_lp,wire_length_um,98436.5
 cvb_writer,bench_strip_cycles,2032
 cvb_writer,cell_area_um2,3408.53
 cvb_writer,core_area_um2,50209.4

@@ -14,8 +14,8 @@ CHECK_SETTINGS := CHECK_VIEWS=$(call release_views,$(CHECK_RELEASE)) \
 	$(foreach level,cvb_tile cvb_writer cvb,CHECK_SIGNOFF_$(level)=$(call release_signoff,$(CHECK_RELEASE),$(level)) \
 		CHECK_VARIANT_$(level)=$(call release_variant,$(CHECK_RELEASE),$(level)))
 
-# the reset check of release 1.1 reads the ECO's patched sources
-CHECK_SOURCES := $(if $(filter 1.1,$(CHECK_RELEASE)),eco-source)
+# the reset check of releases 1.1 and 1.2 reads the ECO's patched sources
+CHECK_SOURCES := $(if $(filter 1.1 1.2,$(CHECK_RELEASE)),eco-source)
 
 .PHONY: checks check-cases
 checks: $(CHECK_SOURCES) check-flat-timing check-budgets check-latency check-scan check-reset check-figures

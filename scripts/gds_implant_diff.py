@@ -83,9 +83,12 @@ def differing_layers(old, new, old_cell, new_cell, flat):
         if before == after:
             continue
         gone, added = before - after, after - before
-        # The kit's L library draws some M1 pin labels twice where the R library draws them once,
-        # so a master pair whose texts differ only in how often they repeat is kept apart, not failed.
-        if flat and set(before) == set(after) and all(shape.startswith("text ") for shape in gone + added):
+        # Shapes that differ only in how often they repeat draw the same geometry. The kit's L
+        # library draws some M1 pin labels twice where the R library draws them once, and the
+        # top's GDS merge appends a master's shapes once for each GDS file that defines it (the
+        # kit's library and each partition that uses the master), so such layers are kept apart
+        # and listed, not failed.
+        if set(before) == set(after):
             repeated.add(key)
         else:
             differ[key] = (sum(gone.values()), sum(added.values()))
@@ -169,12 +172,15 @@ def main():
     swaps = collections.Counter()
     changed_refs = {}
     shape_cells = reference_count = reference_problems = 0
+    repeated_cells = {}
     for name in common:
         old_cell, new_cell = old.cell(name), new.cell(name)
-        differ, _ = differing_layers(old, new, old_cell, new_cell, flat=False)
+        differ, repeated = differing_layers(old, new, old_cell, new_cell, flat=False)
         for key, (gone, added) in differ.items():
             problems.append(f"{name} own shapes on {layer_name(key, names)}: {gone} only in OLD, {added} only in NEW")
         shape_cells += bool(differ)
+        if repeated:
+            repeated_cells[name] = len(repeated)
         before = len(problems)
         count, changed = compare_references(old_cell, new_cell, swaps, problems)
         reference_problems += len(problems) - before
@@ -184,6 +190,11 @@ def main():
     top_shapes = sum(old.cell(top).shapes(index).size() for index in old.layer_indexes())
     lines.append(f"own shapes: {len(common)} cells named in both files compared layer by layer, "
                  f"{top_shapes} in {top} itself, {shape_cells} cells differ")
+    if repeated_cells:
+        lines.append(f"own shapes repeated more often in one file than in the other, the same geometry, accepted: "
+                     f"{len(repeated_cells)} cells, e.g. " + ", ".join(sorted(repeated_cells)[:6]))
+        for name, count in sorted(repeated_cells.items()):
+            lines.append(f"  {name}: {count} layers with repeated shapes")
     lines.append(f"references: {reference_count} compared in those cells, "
                  f"{sum(changed_refs.values())} swapped from L to R masters, {reference_problems} cells with other changes")
     for name, changed in sorted(changed_refs.items()):
@@ -215,7 +226,7 @@ def main():
                  + (", ".join(f"{layer_name(key, names)} ({count} pairs)" for key, count in sorted(layer_pairs.items()))
                     or "no layer"))
     if label_pairs:
-        lines.append("labels drawn twice in one master of a pair and once in the other, accepted: "
+        lines.append("shapes repeated more often in one master of a pair than in the other, the same geometry, accepted: "
                      + ", ".join(f"{layer_name(key, names)} ({count} pairs)" for key, count in sorted(label_pairs.items())))
     for (old_name, new_name), count in sorted(swaps.items()):
         lines.append(f"  {old_name} -> {new_name}: {count} references")

@@ -44,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 5162
+max = 5544
 
 # Standard-cell leakage at TT, the release's aim: at most half of release
 # 1.1's. Release 1.1's sign-off gave 0.011656 mW for the

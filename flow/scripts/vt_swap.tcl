@@ -27,9 +27,13 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 read_sdc $::env(LP_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(LP_RELEASE_SPEF)
+# release 1.1's parasitics of each corner: sign-off's extraction, so that
+# the guard stands in sign-off's terms, or the flow's one for both
+if { $::env(CORNERS) ne "slow fast" } {
+  error "lp: the corners must be slow and fast, not $::env(CORNERS)"
 }
+read_spef -corner slow $::env(LP_SPEF_SLOW)
+read_spef -corner fast $::env(LP_SPEF_FAST)
 set_thread_count $::env(NUM_CORES)
 
 set guard $::env(LP_SETUP_GUARD_PS)

@@ -33,10 +33,14 @@ print(f"moved_wire.gds: {top_name} M2 shape moved to {wire.bbox()}")
 layout, top = load()
 kit = db.Layout()
 kit.read(f"{platform}/gds/asap7sc7p5t_28_SL_220121a.gds")
-for inst in top.each_inst():
-    name = inst.cell.name
-    if name.endswith("_ASAP7_75t_L") and kit.has_cell(name[:-1] + "SL"):
-        break
+# the first L reference with an SL twin, taken from a list, since a
+# reference found by a running iteration may not stay the same object
+candidates = [inst for inst in top.each_inst()
+              if inst.cell.name.endswith("_ASAP7_75t_L") and kit.has_cell(inst.cell.name[:-1] + "SL")]
+if not candidates:
+    sys.exit(f"{source}: no L reference with an SL twin")
+inst = candidates[0]
+name = inst.cell.name
 twin = name[:-1] + "SL"
 if not layout.has_cell(twin):
     layout.create_cell(twin).copy_tree(kit.cell(twin))
