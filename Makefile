@@ -102,7 +102,8 @@ signoff:
 		$(MAKE) signoff-$$level || echo "signoff-$$level failed" >> $(ECO_DIR)/failed.txt; \
 	done
 	$(MAKE) -k checks check-cases CHECK_RELEASE=1.2 || echo "release 1.2 checks failed" >> $(ECO_DIR)/failed.txt
-	$(MAKE) -k leakage-table leakage-table-cases gds-implant-diff gds-implant-diff-cases lp-profiles \
+	$(MAKE) -k leakage-table leakage-table-cases gds-implant-diff gds-implant-diff-cases lp-profiles lp-cases \
+		endpoint-margins endpoint-margins-cases \
 		|| echo "release 1.2 records failed" >> $(ECO_DIR)/failed.txt
 	! cat $(ECO_DIR)/failed.txt 2> /dev/null
 

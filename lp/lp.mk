@@ -15,9 +15,15 @@ LP_FREE_PS := 60
 # terms of the margin policy, each level's own sign-off. The wires do not
 # change, so that extraction holds for release 1.2 too. LP_PARASITICS=flow
 # takes the flow's single extraction for both corners instead.
+# The constraints are sign-off's effective ones of that run, in func mode at
+# SS: the project's constraints with the port budgets, reference pins and
+# drivers of the level's sign-off configuration (func is the binding mode;
+# release 1.1's shift setup has over 4 ns to spare at every level).
 LP_PARASITICS ?= signoff
 lp_release_signoff = build/signoff/$(if $(filter cvb_writer,$(1)),cvb_writer,$(1)_eco)
 lp_spef = $(if $(filter signoff,$(LP_PARASITICS)),$(abspath $(call lp_release_signoff,$(1))/parasitics/$(2).spef),$(abspath $(call lp_release_results,$(1))/6_final.spef))
+lp_sdc = $(if $(filter signoff,$(LP_PARASITICS)),$(abspath $(call lp_release_signoff,$(1))/timing/func/SS/effective.sdc),$(abspath $(call lp_results,$(1))/6_0_release.sdc constraints/$(1)_func.sdc))
+LP_SDC_TIME_UNIT := $(if $(filter signoff,$(LP_PARASITICS)),ns,ps)
 
 # where each level of release 1.1 lies
 lp_release_results = $(if $(filter cvb_writer,$(1)),$(call flow_results,$(1)),$(FLOW_WORK)/$(1)/results/asap7/$(1)/eco)
@@ -29,12 +35,13 @@ lp_make = $(call flow_make,$(1),$(OPENROAD_EXE)) FLOW_VARIANT=lp
 .PHONY: lp-cvb_tile lp-cvb_writer
 lp-cvb_tile lp-cvb_writer: lp-%:
 	test -f $(call lp_release_results,$*)/6_final.odb -a -f $(call lp_spef,$*,SS) -a -f $(call lp_spef,$*,FF)
+	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,$*))
 	rm -rf $(call lp_results,$*) $(call lp_logs,$*) $(call lp_reports,$*)
 	mkdir -p $(call lp_results,$*)
 	cp $(call lp_release_results,$*)/6_final.odb $(call lp_results,$*)/6_0_release.odb
 	cp $(call lp_release_results,$*)/6_final.sdc $(call lp_results,$*)/6_0_release.sdc
 	$(call lp_make,$*) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
-		LP_SDC=$(abspath constraints/$*_func.sdc) LP_SPEF_SLOW=$(call lp_spef,$*,SS) LP_SPEF_FAST=$(call lp_spef,$*,FF) \
+		LP_SDC='$(call lp_sdc,$*)' LP_SPEF_SLOW=$(call lp_spef,$*,SS) LP_SPEF_FAST=$(call lp_spef,$*,FF) LP_SDC_TIME_UNIT=$(LP_SDC_TIME_UNIT) \
 		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
 	cp $(call lp_results,$*)/6_0_release.sdc $(call lp_results,$*)/6_1_fill.sdc
 	cp $(call lp_results,$*)/6_0_release.sdc $(call lp_results,$*)/6_final.sdc
@@ -74,13 +81,14 @@ lp_top_make = $(top_make) OPENROAD_EXE=$(OPENROAD_EXE) FLOW_VARIANT=lp PARTITION
 .PHONY: lp-cvb
 lp-cvb:
 	test -f $(ECO_TOP_RESULTS)/6_final.odb -a -f $(call lp_spef,cvb,SS) -a -f $(call lp_spef,cvb,FF)
+	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,cvb))
 	test -f $(LP_VIEWS)/cvb_tile/cvb_tile_slow.lib -a -f $(LP_VIEWS)/cvb_writer/cvb_writer_fast.lib
 	rm -rf $(call lp_results,cvb) $(call lp_logs,cvb) $(call lp_reports,cvb)
 	mkdir -p $(call lp_results,cvb)
 	cp $(ECO_TOP_RESULTS)/6_final.odb $(call lp_results,cvb)/6_0_release.odb
 	cp $(ECO_TOP_RESULTS)/6_final.sdc $(call lp_results,cvb)/6_0_release.sdc
 	$(lp_top_make) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
-		LP_SDC=$(abspath constraints/cvb_func.sdc) LP_SPEF_SLOW=$(call lp_spef,cvb,SS) LP_SPEF_FAST=$(call lp_spef,cvb,FF) \
+		LP_SDC='$(call lp_sdc,cvb)' LP_SPEF_SLOW=$(call lp_spef,cvb,SS) LP_SPEF_FAST=$(call lp_spef,cvb,FF) LP_SDC_TIME_UNIT=$(LP_SDC_TIME_UNIT) \
 		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_1_fill.sdc
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_final.sdc
@@ -120,11 +128,12 @@ leakage-table-cases: leakage-table
 	echo "leakage table: a cell missing from the Liberty is refused"
 
 # the routed tile of release 1.2 coloured by threshold class, with the LVT
-# cells outlined whose worst path stood within 10 ps of the guard
+# cells outlined whose worst path stood within 20 ps of the guard
+LP_PICTURE_WINDOW_PS := 20
 .PHONY: picture-lp-cvb_tile
 picture-lp-cvb_tile:
 	mkdir -p runs/pictures
-	awk -F'\t' 'NR > 1 && $$4 !~ /^swapped/ && $$3 < $(LP_SETUP_GUARD_PS) + 10 { print $$1 }' \
+	awk -F'\t' 'NR > 1 && $$4 !~ /^swapped/ && $$3 < $(LP_SETUP_GUARD_PS) + $(LP_PICTURE_WINDOW_PS) { print $$1 }' \
 		$(call lp_reports,cvb_tile)/lp_cells.tsv > $(call lp_reports,cvb_tile)/lp_critical.txt
 	python3 scripts/vt_picture.py $(call lp_results,cvb_tile)/6_final.def runs/pictures/cvb_tile_lp_vt.png 600 \
 		$(call lp_reports,cvb_tile)/lp_critical.txt \
@@ -153,7 +162,7 @@ gds-implant-diff-cases:
 		cvb_tile $(LP_DIR)/gds-bad/sl_master.txt
 
 # Slack profile of each level in releases 1.1 and 1.2, on each release's
-# sign-off extraction: worst setup at SS and hold at FF, the endpoints
+# sign-off extraction and effective func constraints: worst setup at SS and hold at FF, the endpoints
 # within 5 ps of the worst setup slack, and a histogram of endpoint slack
 # with the cells of each threshold class on it.
 lp_profile_signoff = $(if $(filter 1.2,$(2)),build/signoff/$(1)_lp,$(call lp_release_signoff,$(1)))
@@ -170,10 +179,45 @@ lp-profile-$(1)-$(2):
 	test -f $(call lp_profile_database,$(1),$(2)) -a -f $(call lp_profile_signoff,$(1),$(2))/parasitics/SS.spef
 	$(call lp_profile_make,$(1),$(2)) run RUN_SCRIPT=$(abspath flow/scripts/slack_profile.tcl) \
 		RUN_LOG_NAME_STEM=profile_$(2) PROFILE_DATABASE=$(abspath $(call lp_profile_database,$(1),$(2))) \
-		PROFILE_SDC=$(abspath constraints/$(1)_func.sdc) \
+		PROFILE_SDC=$(abspath $(call lp_profile_signoff,$(1),$(2))/timing/func/SS/effective.sdc) \
 		PROFILE_SPEF_SLOW=$(abspath $(call lp_profile_signoff,$(1),$(2))/parasitics/SS.spef) \
 		PROFILE_SPEF_FAST=$(abspath $(call lp_profile_signoff,$(1),$(2))/parasitics/FF.spef) \
 		PROFILE_OUT=$(abspath $(LP_DIR)/profile_$(1)_$(2).txt)
 	cat $(LP_DIR)/profile_$(1)_$(2).txt
 endef
 $(foreach level,cvb_tile cvb_writer cvb,$(foreach release,1.1 1.2,$(eval $(call lp_profile_rule,$(level),$(release)))))
+
+# The swap stage must refuse release 1.1's timing when it reads wrong: here
+# sign-off's constraints, written in ns, read as the kit's ps.
+LP_BAD := $(FLOW_WORK)/cvb_writer/results/asap7/cvb_writer/lp-bad
+.PHONY: lp-cases
+lp-cases:
+	test -f $(call lp_release_results,cvb_writer)/6_final.odb -a -f $(call lp_sdc,cvb_writer)
+	rm -rf $(LP_BAD) $(FLOW_WORK)/cvb_writer/logs/asap7/cvb_writer/lp-bad
+	mkdir -p $(LP_BAD)
+	cp $(call lp_release_results,cvb_writer)/6_final.odb $(LP_BAD)/6_0_release.odb
+	! $(call flow_make,cvb_writer,$(OPENROAD_EXE)) FLOW_VARIANT=lp-bad run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) \
+		RUN_LOG_NAME_STEM=6_0_lp LP_SDC='$(call lp_sdc,cvb_writer)' LP_SDC_TIME_UNIT=ps \
+		LP_SPEF_SLOW=$(call lp_spef,cvb_writer,SS) LP_SPEF_FAST=$(call lp_spef,cvb_writer,FF) \
+		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS) > $(LP_DIR)/lp-bad.log 2>&1
+	grep 'the constraints or parasitics are wrong' $(LP_DIR)/lp-bad.log
+	test ! -f $(LP_BAD)/6_1_fill.odb
+	@echo "the swap stage refused sign-off's constraints read in the wrong time unit"
+
+# Endpoints within 5 ps of the worst setup slack, in each level's sign-off
+# of releases 1.1 and 1.2 (sign-off's own timing facts, func mode at SS). A
+# run whose endpoints disagree with its own worst slack must be refused.
+LP_MARGIN_RUNS := cvb_tile_1.1=build/signoff/cvb_tile_eco cvb_tile_1.2=build/signoff/cvb_tile_lp \
+	cvb_writer_1.1=build/signoff/cvb_writer cvb_writer_1.2=build/signoff/cvb_writer_lp \
+	cvb_1.1=build/signoff/cvb_eco cvb_1.2=build/signoff/cvb_lp
+.PHONY: endpoint-margins endpoint-margins-cases
+endpoint-margins:
+	mkdir -p $(LP_DIR)
+	python3 scripts/endpoint_margin.py $(LP_DIR)/endpoint_margins.txt $(LP_MARGIN_RUNS)
+
+endpoint-margins-cases:
+	mkdir -p $(LP_DIR)
+	! python3 scripts/endpoint_margin.py $(LP_DIR)/endpoint_margins_bad.txt \
+		bad=tests/cases/endpoint_margin_worst_mismatch > $(LP_DIR)/endpoint_margins_bad.log
+	grep 'the worst endpoint reads 50.000 ps, and the run.s own worst 40.000 ps' $(LP_DIR)/endpoint_margins_bad.log
+	@echo "endpoint margins refused tests/cases/endpoint_margin_worst_mismatch"

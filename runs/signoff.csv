@@ -83,3 +83,17 @@ cvb_writer,setup_slack_ns,0.045713
 cvb_writer,synth_cells,13210
 cvb_writer,timed_endpoints,22242
 cvb_writer,wire_length_um,526915
+cvb_writer_lp,bench_strip_cycles,2032
+cvb_writer_lp,cell_area_um2,3408.53
+cvb_writer_lp,core_area_um2,50209.4
+cvb_writer_lp,die_area_um2,50695.8
+cvb_writer_lp,excepted_endpoints,16
+cvb_writer_lp,exceptions,3
+cvb_writer_lp,hold_slack_ns,0.015102
+cvb_writer_lp,period_ns,0.889
+cvb_writer_lp,power_mw,111.387
+cvb_writer_lp,setup_slack_ns,0.036158
+cvb_writer_lp,std_cell_leakage_mw,0.00332513
+cvb_writer_lp,synth_cells,13210
+cvb_writer_lp,timed_endpoints,22242
+cvb_writer_lp,wire_length_um,526915

@@ -4,18 +4,21 @@
 # setup slack, and where the cells of each threshold class sit on it (each
 # cell by the worst setup slack of its output pins).
 #
-# PROFILE_DATABASE  routed database of the level, with its .sdc beside it
-# PROFILE_SDC       the level's functional constraints, read after that
+# PROFILE_DATABASE  routed database of the level
+# PROFILE_SDC       the level's functional constraints as sign-off applies them
 # PROFILE_SPEF_SLOW and PROFILE_SPEF_FAST  parasitics of each corner
 # PROFILE_OUT       report file
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PROFILE_DATABASE)
-read_sdc [file rootname $::env(PROFILE_DATABASE)].sdc
 
+# sign-off writes its effective constraints in ns, fF and kohm; slacks
+# below are in the kit's ps
 set ::clock_tree_built 1
+set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $::env(PROFILE_SDC)
+set_cmd_units -time ps -capacitance fF -resistance kohm
 set_propagated_clock [all_clocks]
 if { $::env(CORNERS) ne "slow fast" } {
   error "profile: the corners must be slow and fast, not $::env(CORNERS)"

@@ -19,13 +19,22 @@
 # (in 1 ps steps) the most leaky first, then by name, so the stage repeats
 # exactly at a pinned thread count.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_release.odb 6_0_release.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_release.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# the constraints, read in order: sign-off's effective constraints of
+# release 1.1 in its func mode at SS, written in ns, fF and kohm, or the
+# flow's and the level's own, in the kit's ps; slacks below are in ps
 set ::clock_tree_built 1
-read_sdc $::env(LP_SDC)
+set_cmd_units -time $::env(LP_SDC_TIME_UNIT) -capacitance fF -resistance kohm
+foreach sdc $::env(LP_SDC) {
+  read_sdc $sdc
+}
+set_cmd_units -time ps -capacitance fF -resistance kohm
 set_propagated_clock [all_clocks]
 # release 1.1's parasitics of each corner: sign-off's extraction, so that
 # the guard stands in sign-off's terms, or the flow's one for both
@@ -57,6 +66,12 @@ report_worst_slack -max
 report_worst_slack -min
 set start_setup [sta::worst_slack_cmd max]
 set start_hold [sta::worst_slack_cmd min]
+# release 1.1 is signed off with both slacks positive: anything else means
+# that the constraints, their units or the parasitics were not read right
+if { $start_setup < 0 || $start_hold < 0 } {
+  error [format "lp: release 1.1 reads worst setup %.2f and hold %.2f ps: the constraints or parasitics are wrong" \
+    [expr { $start_setup * 1e12 }] [expr { $start_hold * 1e12 }]]
+}
 set start_violations [lp_violations]
 puts "lp: start slew, capacitance and fan-out misses: $start_violations"
 
