@@ -3,9 +3,17 @@
 # changes. Each level is flow variant lp; releases 1.0 and 1.1 stay as built.
 LP_DIR := build/lp
 
-# the guard of setup slack on the flow's extraction, in ps, below which no
+# the guard of setup slack in the stage's timing (sign-off's extraction and
+# constraints of release 1.1), in ps, below which no
 # endpoint may fall unless it stood lower in release 1.1
 LP_SETUP_GUARD_PS := 35
+
+# The top's guard stands 1 ps higher. Its stage read the path from the line
+# SRAMs to the launch registers 0.8 ps better than sign-off did (+35.01
+# against +34.25 ps after the third attempt's first run), the SRAM's clock
+# pin arriving 0.8 ps earlier; the tile's and writer's stages read their
+# worst paths as sign-off did or worse.
+LP_TOP_SETUP_GUARD_PS := 36
 
 # cells with this much slack over the guard are swapped first, by slack
 LP_FREE_PS := 60
@@ -37,7 +45,8 @@ lp-cvb_tile lp-cvb_writer: lp-%:
 	test -f $(call lp_release_results,$*)/6_final.odb -a -f $(call lp_spef,$*,SS) -a -f $(call lp_spef,$*,FF)
 	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,$*))
 	rm -rf $(call lp_results,$*) $(call lp_logs,$*) $(call lp_reports,$*)
-	mkdir -p $(call lp_results,$*)
+	mkdir -p $(call lp_results,$*) $(call lp_reports,$*)
+	date +%s > $(call lp_reports,$*)/lp_start.txt
 	cp $(call lp_release_results,$*)/6_final.odb $(call lp_results,$*)/6_0_release.odb
 	cp $(call lp_release_results,$*)/6_final.sdc $(call lp_results,$*)/6_0_release.sdc
 	$(call lp_make,$*) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
@@ -47,6 +56,7 @@ lp-cvb_tile lp-cvb_writer: lp-%:
 	cp $(call lp_results,$*)/6_0_release.sdc $(call lp_results,$*)/6_final.sdc
 	$(call lp_make,$*) do-6_report
 	$(call lp_make,$*) do-gds
+	echo "stage time $$(($$(date +%s) - $$(cat $(call lp_reports,$*)/lp_start.txt))) s" > $(call lp_reports,$*)/lp_time.txt
 
 # each partition's release 1.2 views for the top, each corner in a session of
 # its own and without the constraints' driving cells; the LEF must equal
@@ -84,16 +94,18 @@ lp-cvb:
 	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,cvb))
 	test -f $(LP_VIEWS)/cvb_tile/cvb_tile_slow.lib -a -f $(LP_VIEWS)/cvb_writer/cvb_writer_fast.lib
 	rm -rf $(call lp_results,cvb) $(call lp_logs,cvb) $(call lp_reports,cvb)
-	mkdir -p $(call lp_results,cvb)
+	mkdir -p $(call lp_results,cvb) $(call lp_reports,cvb)
+	date +%s > $(call lp_reports,cvb)/lp_start.txt
 	cp $(ECO_TOP_RESULTS)/6_final.odb $(call lp_results,cvb)/6_0_release.odb
 	cp $(ECO_TOP_RESULTS)/6_final.sdc $(call lp_results,cvb)/6_0_release.sdc
 	$(lp_top_make) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
 		LP_SDC='$(call lp_sdc,cvb)' LP_SPEF_SLOW=$(call lp_spef,cvb,SS) LP_SPEF_FAST=$(call lp_spef,cvb,FF) LP_SDC_TIME_UNIT=$(LP_SDC_TIME_UNIT) \
-		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
+		LP_SETUP_GUARD_PS=$(LP_TOP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_1_fill.sdc
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_final.sdc
 	$(lp_top_make) do-6_report
 	$(lp_top_make) do-gds
+	echo "stage time $$(($$(date +%s) - $$(cat $(call lp_reports,cvb)/lp_start.txt))) s" > $(call lp_reports,cvb)/lp_time.txt
 
 # the whole sign-off of each level of release 1.2, one at a time
 .PHONY: signoff-cvb_tile_lp signoff-cvb_writer_lp signoff-cvb_lp

@@ -27,6 +27,21 @@ cvb_eco,setup_slack_ns,0.054024
 cvb_eco,synth_cells,4919
 cvb_eco,timed_endpoints,11488
 cvb_eco,wire_length_um,167342
+cvb_lp,bench_latency_cycles,14
+cvb_lp,bench_strip_cycles,2032
+cvb_lp,cell_area_um2,1713.59
+cvb_lp,core_area_um2,100320
+cvb_lp,die_area_um2,101063
+cvb_lp,excepted_endpoints,96
+cvb_lp,exceptions,4
+cvb_lp,hold_slack_ns,0.015797
+cvb_lp,period_ns,0.889
+cvb_lp,power_mw,186.997
+cvb_lp,setup_slack_ns,0.035266
+cvb_lp,std_cell_leakage_mw,0.00239266
+cvb_lp,synth_cells,4919
+cvb_lp,timed_endpoints,11488
+cvb_lp,wire_length_um,167342
 cvb_tile,bench_latency_cycles,14
 cvb_tile,bench_strip_cycles,2032
 cvb_tile,cell_area_um2,3225.62

@@ -21,9 +21,11 @@ step() {
   fi
 }
 
-# RTL, bench, coverage and mutants at each level
+# RTL, bench, coverage and mutants at the tile and the top; the writer's
+# run goes with the layout lane, the shortest (about 5 minutes against 11
+# for this lane with it, measured on 4 cores of the development machine)
 rtl_lane() {
-  for level in cvb_tile cvb_writer cvb; do
+  for level in cvb_tile cvb; do
     step "rtl $level" signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 4 --out $out/rtl-$level
   done
   step "units 12 and 20" scripts/units_check.sh
@@ -42,6 +44,7 @@ layout_lane() {
   step "check place refuses a bad constraint" make check-place-cases
   step "check floorplan refuses a bad layout" make check-floorplan-cases
   step "early cvb" make early-cvb
+  step "rtl cvb_writer" signoff run signoff/cvb_writer.toml --only lock,design,bench,coverage,mutants -j 4 --out $out/rtl-cvb_writer
 }
 
 # the same RTL groups on the ECO's patched sources
