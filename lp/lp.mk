@@ -100,7 +100,7 @@ lp-cvb:
 	cp $(ECO_TOP_RESULTS)/6_final.sdc $(call lp_results,cvb)/6_0_release.sdc
 	$(lp_top_make) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
 		LP_SDC='$(call lp_sdc,cvb)' LP_SPEF_SLOW=$(call lp_spef,cvb,SS) LP_SPEF_FAST=$(call lp_spef,cvb,FF) LP_SDC_TIME_UNIT=$(LP_SDC_TIME_UNIT) \
-		LP_SETUP_GUARD_PS=$(LP_TOP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
+		LP_SETUP_GUARD_PS=$(LP_TOP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS) LP_KEEP_BOUNDARY=1
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_1_fill.sdc
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_final.sdc
 	$(lp_top_make) do-6_report

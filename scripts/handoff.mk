@@ -2,13 +2,13 @@ include tools/checks.mk
 include scripts/releases.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
-# Release 1.1 unless HANDOFF_RELEASE names another. Release 1.0's hand-off
-# is kept in folders of its own.
+# Release 1.1 unless HANDOFF_RELEASE names another. The hand-offs of releases
+# 1.0 and 1.2 are kept in folders of their own.
 HANDOFF_RELEASE ?= 1.1
 $(call release_known,$(HANDOFF_RELEASE))
 HANDOFF_TITLE := $(RELEASE_TITLE_$(HANDOFF_RELEASE))
-HANDOFF_DIR := build/handoff$(if $(filter 1.0,$(HANDOFF_RELEASE)),-1.0)
-HANDOFF_WORK := build/handoff-work$(if $(filter 1.0,$(HANDOFF_RELEASE)),-1.0)
+HANDOFF_DIR := build/handoff$(if $(filter-out 1.1,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
+HANDOFF_WORK := build/handoff-work$(if $(filter-out 1.1,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
 
 # each level's layout, views and sign-off run, and the checks, of the release
 handoff_results = $(call release_results,$(HANDOFF_RELEASE),$(1))

@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 1628
+max = 1451
 
 # Standard-cell leakage at TT, the release's aim: at most half of release
 # 1.1's. Release 1.1's sign-off gave 0.77782 mW for the

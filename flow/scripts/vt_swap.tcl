@@ -85,8 +85,46 @@ foreach pin [sta::endpoints] {
 }
 puts "lp: [dict size $endpoint_setup] endpoints"
 
+# At the top, cells on the paths that cross a partition's pins or the top's
+# own ports keep their masters when LP_KEEP_BOUNDARY is 1: the partitions'
+# budgets and the flat timing judge those paths in terms that the top's own
+# constraints do not give (a first top swap took two partition inputs 32
+# and 33 ps past their budgets, and an input port's path in flat timing to
+# +19.8 ps).
+set boundary [dict create]
+if { [info exists ::env(LP_KEEP_BOUNDARY)] && $::env(LP_KEEP_BOUNDARY) } {
+  set partition_cells [concat [get_cells -quiet -filter "ref_name == cvb_tile"] \
+    [get_cells -quiet -filter "ref_name == cvb_writer"]]
+  if { [llength $partition_cells] == 0 } {
+    error "lp: LP_KEEP_BOUNDARY is set, but the design holds no partition"
+  }
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $partition_cells] {
+    set direction [get_property $pin direction]
+    if { [get_property $pin is_clock] } {
+      continue
+    }
+    if { $direction eq "input" } {
+      lappend inputs $pin
+    } elseif { $direction eq "output" } {
+      lappend outputs $pin
+    }
+  }
+  set cone {}
+  lappend cone {*}[get_fanin -to $inputs -flat -only_cells]
+  lappend cone {*}[get_fanout -from $outputs -flat -only_cells]
+  lappend cone {*}[get_fanout -from [all_inputs -no_clocks] -flat -only_cells]
+  lappend cone {*}[get_fanin -to [all_outputs] -flat -only_cells]
+  foreach cell $cone {
+    dict set boundary [get_full_name $cell] 1
+  }
+  puts "lp: [llength $inputs] partition inputs and [llength $outputs] outputs, [dict size $boundary] cells on their paths and the ports' kept"
+}
+
 # candidates
 set clock_cells 0
+set boundary_cells 0
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -116,6 +154,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  if { [dict exists $boundary $name] } {
+    incr boundary_cells
+    continue
+  }
   set slack $infinite
   foreach pin [get_pins -of_objects [get_cells $name]] {
     if { [get_property $pin direction] ne "output" } {
@@ -133,7 +175,7 @@ foreach inst [$block getInsts] {
   set bucket [expr { $slack >= $infinite ? 1000000 : int(floor($slack)) }]
   lappend candidates [list $bucket $area $name $master]
 }
-puts "lp: [llength $candidates] LVT cells at or above the guard of $guard ps, $clock_cells clock cells kept"
+puts "lp: [llength $candidates] LVT cells at or above the guard of $guard ps, $clock_cells clock cells and $boundary_cells boundary cells kept"
 set candidates [lsort -index 2 $candidates]
 set candidates [lsort -integer -decreasing -index 1 $candidates]
 set candidates [lsort -integer -decreasing -index 0 $candidates]
