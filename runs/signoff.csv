@@ -36,9 +36,9 @@ cvb_lp,excepted_endpoints,96
 cvb_lp,exceptions,4
 cvb_lp,hold_slack_ns,0.015797
 cvb_lp,period_ns,0.889
-cvb_lp,power_mw,186.997
+cvb_lp,power_mw,186.998
 cvb_lp,setup_slack_ns,0.035266
-cvb_lp,std_cell_leakage_mw,0.00239266
+cvb_lp,std_cell_leakage_mw,0.00267257
 cvb_lp,synth_cells,4919
 cvb_lp,timed_endpoints,11488
 cvb_lp,wire_length_um,167342
