@@ -98,6 +98,7 @@ signoff:
 	$(MAKE) -j2 lp-cvb_tile lp-cvb_writer
 	$(MAKE) -j2 views-lp-cvb_tile views-lp-cvb_writer
 	$(MAKE) lp-cvb
+	$(MAKE) views-lp-cvb
 	for level in cvb_tile_lp cvb_writer_lp cvb_lp; do \
 		$(MAKE) signoff-$$level || echo "signoff-$$level failed" >> $(ECO_DIR)/failed.txt; \
 	done

@@ -107,6 +107,26 @@ lp-cvb:
 	$(lp_top_make) do-gds
 	echo "stage time $$(($$(date +%s) - $$(cat $(call lp_reports,cvb)/lp_start.txt))) s" > $(call lp_reports,cvb)/lp_time.txt
 
+# the top's own release 1.2 views for integration, each corner in a session
+# of its own and without the constraints' driving cells; its LEF must equal
+# release 1.1's
+.PHONY: views-lp-cvb
+views-lp-cvb:
+	test -f $(call lp_results,cvb)/6_final.odb -a -f $(call lp_results,cvb)/6_final.spef
+	rm -rf $(LP_VIEWS)/cvb
+	mkdir -p $(LP_VIEWS)/cvb
+	for sdc in cvb_func.sdc cvb_ports.sdc; do \
+		sed '/^set_driving_cell/d' constraints/$$sdc > $(LP_VIEWS)/cvb/$$sdc; \
+	done
+	$(lp_top_make) run RUN_SCRIPT=$(abspath flow/scripts/abstract_lef.tcl) \
+		RUN_LOG_NAME_STEM=views_lef ABSTRACT_DIR=$(LP_VIEWS)/cvb ABSTRACT_DATABASE=$(call lp_results,cvb)/6_final.odb
+	for corner in slow typical fast; do \
+		$(lp_top_make) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+			VIEW_SDC=$(LP_VIEWS)/cvb/cvb_func.sdc VIEW_DIR=$(LP_VIEWS)/cvb || exit 1; \
+	done
+	cmp $(LP_VIEWS)/cvb/cvb.lef $(ECO_VIEWS)/cvb/cvb.lef
+
 # the whole sign-off of each level of release 1.2, one at a time
 .PHONY: signoff-cvb_tile_lp signoff-cvb_writer_lp signoff-cvb_lp
 signoff-cvb_tile_lp signoff-cvb_writer_lp signoff-cvb_lp: signoff-%:
