@@ -15,7 +15,13 @@ rows are release 1.1's stages on release 1.0's databases
 (``runs/eco-cost-clamp.rst``), the first build up to ``ab88eb9``, the
 second from ``bb211ff`` and the third from ``aba5d7b``: the ECO route's overflow is what the
 incremental global route found already in the routed tile's wires, and the
-ECO report is the top's final report against the ECO tile's views.
+ECO report is the top's final report against the ECO tile's views. Vt swap
+rows are release 1.2's swap stages on release 1.1's databases
+(``runs/leakage-recovery.rst``), in the stage's own timing: the flow's
+extraction and constraints in the rows of ``6c5a036`` (second attempt),
+sign-off's extraction and effective constraints of release 1.1 from
+``73d6dc3`` on (third attempt; the writer's +30.4 ps is its lockup-latch
+paths to ``scan_out``, which sign-off leaves out of its figure).
 
 ============= ========= ============= ========= ========== ====== ======== ===== ==========
 Level         Commit    Stage         WNS ps    TNS ps     Hold   Overflow DRC   Area um2
@@ -83,4 +89,10 @@ cvb_tile_lp   6c5a036   sign-off      +38.6     0          +13.5  n/a      0    
 cvb_writer_lp 6c5a036   Vt swap       +35.0     0          +15.7  n/a      n/a   n/a
 cvb_writer_lp 6c5a036   sign-off      +36.8     0          +15.1  n/a      0     n/a
 cvb_lp        6c5a036   Vt swap       +34.4     0          +16.1  n/a      n/a   n/a
+cvb_tile_lp   73d6dc3   Vt swap       +35.0     0          +13.3  n/a      n/a   3,232
+cvb_tile_lp   146dec8   sign-off      +35.1     0          +13.3  n/a      0     3,232
+cvb_writer_lp 73d6dc3   Vt swap       +30.4     0          +15.1  n/a      n/a   n/a
+cvb_writer_lp 146dec8   sign-off      +36.2     0          +15.1  n/a      0     n/a
+cvb_lp        146dec8   Vt swap       +36.0     0          +15.8  n/a      n/a   n/a
+cvb_lp        146dec8   sign-off      +35.3     0          +15.8  n/a      0     1,714
 ============= ========= ============= ========= ========== ====== ======== ===== ==========
