@@ -81,15 +81,15 @@ path of any endpoint below the guard or below zero hold, and the stage
 fails if a slew, capacitance or fan-out miss is added. Threads are pinned
 at four.
 
-=========== ======= ============= ====== ================ ============= ==========
-Level       Swapped Kept LVT      Undone Setup, stage     Hold, stage   Stage time
+=========== ======= ============= ====== ================ ============== ==========
+Level       Swapped Kept LVT      Undone Setup, stage     Hold, stage    Stage time
                                          (1.1 to 1.2)     (1.1 to 1.2)
-=========== ======= ============= ====== ================ ============= ==========
+=========== ======= ============= ====== ================ ============== ==========
 cvb_tile    5,544   4,021         26     +41.10, +35.01   +13.33, +13.33 140 s
 cvb_writer  1,399   106           0      +30.39, +30.39   +15.11, +15.11 19 s
 cvb (own)   1,451   497 (193 on   0      +36.31, +36.04   +14.52, +15.80 35 s
                     the boundary)
-=========== ======= ============= ====== ================ ============= ==========
+=========== ======= ============= ====== ================ ============== ==========
 
 Stage times include the final report and the GDS merge; the tile's and
 writer's come from the files' times, the top's from the stage's own record.
