@@ -20,7 +20,8 @@ each tool run. Its stages and sign-off runs used the files of ``73d6dc3``
 (tile and writer stages) and ``146dec8`` (the top's stage, and every
 sign-off configuration); the two differ in the top's boundary option and
 the stage's messages only. The release run of ``146dec8``
-(``runs/release-1.2.rst``) rebuilt all of it from an empty folder.
+(``runs/release-1.2.rst``) rebuilt all of it from an empty folder and gave
+every figure below again.
 
 Three attempts
 --------------
