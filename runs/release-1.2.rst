@@ -27,8 +27,9 @@ Started, ended    2026-12-22 20:51:34 and 22:32:34 UTC
 Wall time         6,060 s (101 min), four threads for each tool run
 Exit status       2: the three sign-off runs of release 1.2 failed, and
                   nothing else (``build/eco/failed.txt``)
-CI                ``.ci/run`` at ``c08d42d`` on a fresh clone with an empty
-                  home folder: 21 passed, 0 failed, 759 s
+CI                ``.ci/run`` on a fresh clone with an empty home folder:
+                  at ``c08d42d`` 21 passed, 0 failed, 759 s (beside a
+                  sign-off run); at ``a1edf6b`` 21 passed, 0 failed, 619 s
 ================= ==========================================================
 
 .. code-block:: none
@@ -79,5 +80,3 @@ What was not run
 - ``make handoff HANDOFF_RELEASE=1.2`` in this clone: in the development
   build it is refused at its sources, since release 1.2's sign-off runs do
   not pass.
-- CI at the commits after ``c08d42d``, which change the top's views rule,
-  the run records and the tools' notes only.
