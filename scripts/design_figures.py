@@ -61,7 +61,8 @@ except OSError:
 for path in netlists:
     text = open(path).read()
     level = re.search(r"^module\s+(\w+)", text, re.M).group(1)
-    cells = re.findall(r"^\s*(\w+)_ASAP7_75t_(R|L|SL)\s", text, re.M)
+    # HVT cells, the kit's _ASAP7_75t_SRAM class, count among the logic cells
+    cells = re.findall(r"^\s*(\w+)_ASAP7_75t_(SRAM|SL|R|L)\s", text, re.M)
     logic = [vt for name, vt in cells if not name.startswith(PHYSICAL)]
     if not logic:
         fail(f"no kit cells in {path}")
@@ -69,7 +70,7 @@ for path in netlists:
     record(f"SLVT share, {level}", f"{share:.1f}% of {len(logic)}", f"at most {SLVT_LIMIT:.0f}%",
            share <= SLVT_LIMIT)
 
-lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL", "SRAM")]
 lefs += [f"{platform}/lef/fakeram7_64x256.lef", f"{platform}/lef/fakeram_256x128.lef"]
 lefs += glob.glob(f"{views}/*/*.lef")
 sizes, classes, _ = read_lefs(lefs)

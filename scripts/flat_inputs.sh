@@ -53,7 +53,7 @@ for level in cvb_tile cvb_writer cvb; do
   fi
   cat > $out/$level.export.tcl <<TCL
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_\${vt}_1x_220121a.lef }
+foreach vt {R L SL SRAM} { read_lef $platform/lef/asap7sc7p5t_28_\${vt}_1x_220121a.lef }
 foreach lef {$platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x128.lef $blocks} { read_lef \$lef }
 read_def $results/3_place.def
 read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib

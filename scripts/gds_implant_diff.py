@@ -7,9 +7,13 @@ import xml.etree.ElementTree as xml
 
 import klayout.db as db
 
-LVT = "_ASAP7_75t_L"
-RVT = "_ASAP7_75t_R"
-STANDARD_CELL = "_ASAP7_75t_"
+# each threshold class of the kit, with the implant layer its GDS cells draw
+# over the RVT cell's shapes; HVT is the kit's _ASAP7_75t_SRAM class, which
+# holds standard cells, not memories
+CLASSES = {"SRAM": ("HVT", (110, 0)), "R": ("RVT", None), "L": ("LVT", (98, 0)), "SL": ("SLVT", (97, 0))}
+# a swap only raises the threshold, and never to SLVT
+MOVES = {("L", "R"): "L->R", ("L", "SRAM"): "L->HVT", ("R", "SRAM"): "R->HVT"}
+STANDARD_CELL = re.compile(r"^(\w+_ASAP7_75t_)(SRAM|SL|R|L)$")
 IMPLANT_NAME = re.compile(r"vt\b|implant|threshold", re.IGNORECASE)
 platform = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
 layer_properties = f"{platform}/KLayout/asap7.lyp"
@@ -32,7 +36,23 @@ def kit_layers(path):
     implant = {key for key, name in names.items() if IMPLANT_NAME.search(name)}
     if not implant:
         raise Unreadable(f"{path} names no threshold or implant layer")
+    unnamed = [f"{layer[0]}/{layer[1]} of {vt}" for vt, layer in CLASSES.values() if layer and layer not in implant]
+    if unnamed:
+        raise Unreadable(f"{path} does not name " + ", ".join(unnamed) + " as a threshold or implant layer")
     return names, implant
+
+
+def split_class(name):
+    match = STANDARD_CELL.match(name)
+    return (match[1], match[2]) if match else (name, None)
+
+
+def class_name(tag):
+    return CLASSES[tag][0] if tag else "no class"
+
+
+def move_of(old_name, new_name):
+    return MOVES[split_class(old_name)[1], split_class(new_name)[1]]
 
 
 def read(path):
@@ -101,8 +121,7 @@ def references(cell):
         array = (str(inst.a), str(inst.b), inst.na, inst.nb) if inst.is_regular_array() else ()
         place = (str(inst.cplx_trans), array, repr(sorted(inst.properties().items(), key=str)))
         name = inst.cell.name
-        canonical = name[:-len(LVT)] + RVT if name.endswith(LVT) else name
-        refs.append((place, canonical, name))
+        refs.append((place, split_class(name)[0], name))
     return sorted(refs)
 
 
@@ -115,17 +134,19 @@ def compare_references(old_cell, new_cell, swaps, problems):
         added = sorted((placed_after - placed_before).elements())
         example = "; ".join(f"{name} at {place[0]} {place[2]}" for place, name in (gone + added)[:3])
         problems.append(f"{old_cell.name}: {len(gone)} references removed or moved and {len(added)} added or moved"
-                        f" (not an L to R swap), e.g. {example}")
+                        f" (not a change of threshold class), e.g. {example}")
         return len(before), 0
     changed = 0
     for (place, _, old_name), (_, _, new_name) in zip(before, after):
         if old_name == new_name:
             continue
-        if old_name.endswith(LVT) and new_name == old_name[:-len(LVT)] + RVT:
+        old_tag, new_tag = split_class(old_name)[1], split_class(new_name)[1]
+        if (old_tag, new_tag) in MOVES:
             swaps[(old_name, new_name)] += 1
             changed += 1
         else:
-            problems.append(f"{old_cell.name}: {old_name} became {new_name} at {place[0]} {place[2]}")
+            problems.append(f"{old_cell.name}: {old_name} became {new_name} at {place[0]} {place[2]}, "
+                            f"{class_name(old_tag)} to {class_name(new_tag)}, not one of " + ", ".join(MOVES.values()))
     return len(before), changed
 
 
@@ -153,6 +174,9 @@ def main():
         finish()
     lines.append("implant layers, named in " + layer_properties + ": "
                  + ", ".join(layer_name(key, names) for key in sorted(implant)))
+    lines.append("threshold classes and the implant each draws over the RVT cell: "
+                 + ", ".join(f"{vt} (_ASAP7_75t_{tag}) " + (layer_name(layer, names) if layer else "none")
+                             for tag, (vt, layer) in CLASSES.items()))
 
     # the files and their top cell
     if old.dbu != new.dbu:
@@ -195,8 +219,12 @@ def main():
                      f"{len(repeated_cells)} cells, e.g. " + ", ".join(sorted(repeated_cells)[:6]))
         for name, count in sorted(repeated_cells.items()):
             lines.append(f"  {name}: {count} layers with repeated shapes")
-    lines.append(f"references: {reference_count} compared in those cells, "
-                 f"{sum(changed_refs.values())} swapped from L to R masters, {reference_problems} cells with other changes")
+    moves = collections.Counter()
+    for (old_name, new_name), count in swaps.items():
+        moves[move_of(old_name, new_name)] += count
+    lines.append(f"references: {reference_count} compared in those cells, {sum(changed_refs.values())} swapped to a "
+                 f"higher threshold class ({', '.join(f'{move} {moves[move]}' for move in MOVES.values())}), "
+                 f"{reference_problems} cells with other changes")
     for name, changed in sorted(changed_refs.items()):
         lines.append(f"  {name}: {changed} references swapped")
 
@@ -210,26 +238,51 @@ def main():
             problems.append(f"{len(stray)} cells only in {path} and in no swap: {', '.join(stray[:5])}")
     lines.append(f"cells in one file only: {len(old_names - new_names)} in OLD, {len(new_names - old_names)} in NEW")
 
-    # the L and R master of each swap, flattened
+    # the old and new master of each swap, flattened
     layer_pairs = collections.Counter()
     label_pairs = collections.Counter()
+    master_moves = collections.Counter()
     for old_name, new_name in sorted(swaps):
-        differ, repeated = differing_layers(old, new, old.cell(old_name), new.cell(new_name), flat=True)
+        old_master, new_master = old.cell(old_name), new.cell(new_name)
+        old_tag, new_tag = split_class(old_name)[1], split_class(new_name)[1]
+        master_moves[move_of(old_name, new_name)] += 1
+        empty = [f"{cell.name} in {path}" for path, cell in ((old_path, old_master), (new_path, new_master))
+                 if cell.is_ghost_cell() or cell.bbox().empty()]
+        if empty:
+            problems.extend(f"{master} holds no shapes" for master in empty)
+            continue
+        differ, repeated = differing_layers(old, new, old_master, new_master, flat=True)
         layer_pairs.update(differ.keys())
         label_pairs.update(repeated)
+        if not differ:
+            problems.append(f"{old_name} and {new_name} are drawn alike, so NEW does not hold the "
+                            f"{class_name(new_tag)} master's layout")
+            continue
         outside = [layer_name(key, names) for key in differ if key not in implant]
         if outside:
             problems.append(f"{old_name} and {new_name} differ outside the implant layers, on {', '.join(outside)}")
-        if not differ:
-            problems.append(f"{old_name} and {new_name} are drawn alike, so NEW does not hold the R master's layout")
-    lines.append(f"swapped masters: {len(swaps)} L/R pairs compared flattened, differing on "
+
+        # each class's implant in its own master only
+        own = {CLASSES[tag][1]: tag for tag in (old_tag, new_tag) if CLASSES[tag][1]}
+        foreign = [layer_name(key, names) for key in differ if key in implant and key not in own]
+        if foreign:
+            problems.append(f"{old_name} and {new_name} differ on {', '.join(foreign)}, the implant of neither class")
+        for key, tag in own.items():
+            drawn_old = len(shape_list(old, old_master, key, flat=True))
+            drawn_new = len(shape_list(new, new_master, key, flat=True))
+            mine, other = (drawn_old, drawn_new) if tag == old_tag else (drawn_new, drawn_old)
+            if not mine or other:
+                problems.append(f"{old_name} and {new_name}: {layer_name(key, names)} has {drawn_old} shapes in the OLD "
+                                f"master and {drawn_new} in the NEW, where the {class_name(tag)} master alone draws it")
+    lines.append(f"swapped masters: {len(swaps)} pairs compared flattened ("
+                 + ", ".join(f"{move} {master_moves[move]}" for move in MOVES.values()) + "), differing on "
                  + (", ".join(f"{layer_name(key, names)} ({count} pairs)" for key, count in sorted(layer_pairs.items()))
                     or "no layer"))
     if label_pairs:
         lines.append("shapes repeated more often in one master of a pair than in the other, the same geometry, accepted: "
                      + ", ".join(f"{layer_name(key, names)} ({count} pairs)" for key, count in sorted(label_pairs.items())))
     for (old_name, new_name), count in sorted(swaps.items()):
-        lines.append(f"  {old_name} -> {new_name}: {count} references")
+        lines.append(f"  {old_name} -> {new_name} ({move_of(old_name, new_name)}): {count} references")
     finish()
 
 

@@ -2,7 +2,7 @@ set level $::env(HANDOFF_LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
+foreach vt {R L SL SRAM} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_64x256.lef

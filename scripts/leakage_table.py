@@ -7,13 +7,14 @@ import re
 import sys
 from collections import defaultdict
 
-CLASSES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-CLASS_ORDER = ("RVT", "LVT", "SLVT", "none")
+# the kit names its HVT cells _ASAP7_75t_SRAM
+CLASSES = {"SRAM": "HVT", "R": "RVT", "L": "LVT", "SL": "SLVT"}
+CLASS_ORDER = ("HVT", "RVT", "LVT", "SLVT", "none")
 GROUP_ORDER = ("clock tree", "registers", "logic", "fill")
 FILL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
 MICROWATTS = {"pW": 1e-6, "nW": 1e-3, "uW": 1.0, "mW": 1e3, "W": 1e6}
 
-SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SUFFIX = re.compile(r"_ASAP7_75t_(SRAM|SL|R|L)$")
 UNIT = re.compile(r'\bleakage_power_unit\s*:\s*"?\s*([\d.]+)\s*([a-zA-Z]+)')
 LIBERTY_TOKEN = re.compile(
     r'\bcell\s*\(\s*"?([^")\s]+)"?\s*\)'
@@ -212,6 +213,8 @@ def main():
 
     print(f"{level}: {len(masters)} components, {len({net for net, _, _ in clock_pins})} clock nets, "
           f"{len(drivers)} clock net drivers")
+    if any(threshold == "HVT" for threshold, _ in table):
+        print(f"{level}: class HVT is the kit's _ASAP7_75t_SRAM cells")
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     for row in [header] + rows:
         print("  ".join(str(value).ljust(width) if i < 3 else str(value).rjust(width)

@@ -7,6 +7,7 @@ import zlib
 BACKGROUND = (255, 255, 255)
 CORE = (236, 236, 236)
 COLOURS = {
+    "HVT": (20, 110, 50),
     "RVT": (176, 192, 214),
     "LVT": (245, 150, 30),
     "SLVT": (215, 25, 30),
@@ -17,8 +18,9 @@ CRITICAL = (70, 0, 110)
 CRITICAL_HALO = (255, 255, 255)
 HALO = 2
 SKIPPED = re.compile(r"FILLER|TAPCELL|DECAP")
-THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-CLASSES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+# the kit names its HVT cells _ASAP7_75t_SRAM
+THRESHOLD = re.compile(r"_ASAP7_75t_(SRAM|SL|R|L)$")
+CLASSES = {"SRAM": "HVT", "R": "RVT", "L": "LVT", "SL": "SLVT"}
 COMPONENT = re.compile(r"^- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (N|S|E|W|FN|FS|FE|FW)\b")
 
 GLYPHS = {
@@ -26,9 +28,10 @@ GLYPHS = {
     "3": "111001111001111", "4": "101101111001001", "5": "111100111001111",
     "6": "111100111101111", "7": "111001001001001", "8": "111101111101111",
     "9": "111101111001111", "A": "010101111101101", "C": "011100100100011",
-    "I": "111010010010111", "L": "100100100100111", "M": "101111111101101",
-    "O": "010101101101010", "R": "110101110101101", "S": "011100010001110",
-    "T": "111010010010010", "V": "101101101101010", " ": "000000000000000",
+    "H": "101101111101101", "I": "111010010010111", "L": "100100100100111",
+    "M": "101111111101101", "O": "010101101101010", "R": "110101110101101",
+    "S": "011100010001110", "T": "111010010010010", "V": "101101101101010",
+    " ": "000000000000000",
 }
 TEXT_SCALE = 2
 LEGEND_PAD = 6
@@ -170,7 +173,8 @@ def main():
     critical = read_critical(critical_path, cells)
 
     # sort the cells by class
-    groups = {"RVT": [], "LVT": [], "SLVT": [], "MACRO": []}
+    groups = {kind: [] for kind in COLOURS}
+    groups["MACRO"] = []
     for name, (master, x, y, orient) in cells.items():
         kind = classify(master)
         if kind is not None:
@@ -256,7 +260,7 @@ def main():
 
     write_png(out_path, width, height, pixels)
     print(f"vt picture: RVT {len(groups['RVT'])}, LVT {len(groups['LVT'])}, SLVT {len(groups['SLVT'])}, "
-          f"critical {len(critical)}")
+          f"HVT (the kit's _ASAP7_75t_SRAM) {len(groups['HVT'])}, critical {len(critical)}")
     print(f"vt picture: {len(groups['MACRO'])} macros, {width} x {height} pixels, {out_path}")
 
 
