@@ -74,10 +74,11 @@ $(PARTITIONS:%=early-placed-%): early-placed-%:
 # each. Release 1.1 follows as an ECO on those databases, with the same
 # sign-off and checks. Release 1.2 follows as an implant-only ECO on release
 # 1.1's databases: the swap stage of each partition, their views, the top's
-# swap, the sign-off of each level, the checks on its flat design and the
-# leakage record's tables. A failed sign-off of the ECO top or of a level of
-# release 1.2, or a failed check of release 1.1 or 1.2, stops none of the
-# steps after it, and fails the rule at the end.
+# swap, the sign-off of each level, the checks on its flat design, the check
+# of the kit's HVT class and the leakage record's tables. A failed sign-off
+# of the ECO top or of a level of release 1.2, or a failed check of release
+# 1.1 or 1.2, stops none of the steps after it, and fails the rule at the
+# end.
 .PHONY: signoff $(PARTITIONS:%=layout-%)
 signoff:
 	$(MAKE) -j3 synth
@@ -103,8 +104,8 @@ signoff:
 		$(MAKE) signoff-$$level || echo "signoff-$$level failed" >> $(ECO_DIR)/failed.txt; \
 	done
 	$(MAKE) -k checks check-cases CHECK_RELEASE=1.2 || echo "release 1.2 checks failed" >> $(ECO_DIR)/failed.txt
-	$(MAKE) -k leakage-table leakage-table-cases gds-implant-diff gds-implant-diff-cases lp-profiles lp-cases \
-		endpoint-margins endpoint-margins-cases \
+	$(MAKE) -k hvt-class hvt-class-cases leakage-table leakage-table-cases gds-implant-diff gds-implant-diff-cases \
+		lp-profiles lp-cases endpoint-margins endpoint-margins-cases picture-lp-cvb_tile \
 		|| echo "release 1.2 records failed" >> $(ECO_DIR)/failed.txt
 	! cat $(ECO_DIR)/failed.txt 2> /dev/null
 

@@ -1,7 +1,11 @@
-# Release 1.2: leakage recovery on release 1.1's routed databases. LVT cells
-# become their RVT twins where timing allows; no cell moves and no wire
-# changes. Each level is flow variant lp; releases 1.0 and 1.1 stay as built.
+# Release 1.2: leakage recovery on release 1.1's routed databases. LVT and
+# RVT cells become their RVT or HVT twins where timing allows; no cell moves
+# and no wire changes. HVT is the kit's high-threshold class, whose cells
+# and files the kit names _SRAM. Each level is flow variant lp, run with
+# lp/config.mk around the level's own settings; releases 1.0 and 1.1 stay
+# as built.
 LP_DIR := build/lp
+LP_HVT_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SRAM_220121a.gds
 
 # the guard of setup slack in the stage's timing (sign-off's extraction and
 # constraints of release 1.1), in ps, below which no
@@ -15,8 +19,24 @@ LP_SETUP_GUARD_PS := 35
 # worst paths as sign-off did or worse.
 LP_TOP_SETUP_GUARD_PS := 36
 
-# cells with this much slack over the guard are swapped first, by slack
-LP_FREE_PS := 60
+# Swap passes, each a floor over the guard in ps and the classes that it
+# moves (L, R or both). The first takes the cells clear of its floor by
+# leakage saved; each later one ranks the rest by leakage saved per ps of
+# slack spent, and none runs once the estimate stands at the aim less its
+# margin. Near the guard only LVT cells move first: an RVT cell saves
+# about a tenth of what an LVT cell saves for the same slack (the tile's
+# first HVT run took 2,254 RVT to HVT swaps below 95 ps for 266 nW, on
+# paths whose LVT cells then stayed), so RVT cells go to HVT there only
+# after the LVT cells, at the same falling floors.
+LP_PASSES := 60:LR 30:L 15:L 0:L 30:R 15:R 0:R
+
+# The aim is half of release 1.1's standard-cell leakage at TT. The stage
+# estimates it by summing each cell's leakage from the kit's Liberty, which
+# read release 1.2's third attempt 1.8 points over sign-off's figure at the
+# tile and 1.9 at the writer, and 0.4 under it at the top, so the margin is
+# 5 points.
+LP_AIM_PCT := 50
+LP_AIM_MARGIN_PCT := 5
 
 # The stage times release 1.1 with sign-off's extraction of each corner
 # (SS.spef for setup, FF.spef for hold), so that the guard stands in the
@@ -35,23 +55,33 @@ LP_SDC_TIME_UNIT := $(if $(filter signoff,$(LP_PARASITICS)),ns,ps)
 
 # where each level of release 1.1 lies
 lp_release_results = $(if $(filter cvb_writer,$(1)),$(call flow_results,$(1)),$(FLOW_WORK)/$(1)/results/asap7/$(1)/eco)
-lp_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/lp
-lp_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/lp
-lp_logs = $(FLOW_WORK)/$(1)/logs/asap7/$(1)/lp
-lp_make = $(call flow_make,$(1),$(OPENROAD_EXE)) FLOW_VARIANT=lp
+# LP_VARIANT=lp-probe with LP_SWAP_LIMIT set takes only the first swaps,
+# as a probe of sign-off's handling of the HVT class
+LP_VARIANT ?= lp
+lp_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(LP_VARIANT)
+lp_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/$(LP_VARIANT)
+lp_logs = $(FLOW_WORK)/$(1)/logs/asap7/$(1)/$(LP_VARIANT)
+lp_objects = $(FLOW_WORK)/$(1)/objects/asap7/$(1)/$(LP_VARIANT)
+lp_make = $(call flow_make,$(1),$(OPENROAD_EXE)) FLOW_VARIANT=$(LP_VARIANT) \
+	DESIGN_CONFIG=$(abspath lp/config.mk) LP_LEVEL_CONFIG=$(abspath flow/$(1)/config.mk) ADDITIONAL_GDS=$(LP_HVT_GDS)
+lp_stage_settings = LP_SDC_TIME_UNIT=$(LP_SDC_TIME_UNIT) LP_SETUP_GUARD_PS=$(if $(filter cvb,$(1)),$(LP_TOP_SETUP_GUARD_PS),$(LP_SETUP_GUARD_PS)) \
+	LP_PASSES='$(LP_PASSES)' LP_AIM_PCT=$(LP_AIM_PCT) LP_AIM_MARGIN_PCT=$(LP_AIM_MARGIN_PCT) \
+	LP_LEAKAGE=$(abspath $(call lp_reports,$(1))/lp_leakage.txt) $(if $(LP_SWAP_LIMIT),LP_SWAP_LIMIT=$(LP_SWAP_LIMIT))
 
 .PHONY: lp-cvb_tile lp-cvb_writer
 lp-cvb_tile lp-cvb_writer: lp-%:
 	test -f $(call lp_release_results,$*)/6_final.odb -a -f $(call lp_spef,$*,SS) -a -f $(call lp_spef,$*,FF)
 	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,$*))
-	rm -rf $(call lp_results,$*) $(call lp_logs,$*) $(call lp_reports,$*)
+	rm -rf $(call lp_results,$*) $(call lp_logs,$*) $(call lp_reports,$*) $(call lp_objects,$*)
 	mkdir -p $(call lp_results,$*) $(call lp_reports,$*)
 	date +%s > $(call lp_reports,$*)/lp_start.txt
+	printf '%s\n' $(call lp_libs,TT) > $(call lp_reports,$*)/lp_libs_TT.txt
+	python3 scripts/master_leakage.py $(call lp_reports,$*)/lp_libs_TT.txt $(call lp_reports,$*)/lp_leakage.txt
 	cp $(call lp_release_results,$*)/6_final.odb $(call lp_results,$*)/6_0_release.odb
 	cp $(call lp_release_results,$*)/6_final.sdc $(call lp_results,$*)/6_0_release.sdc
 	$(call lp_make,$*) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
-		LP_SDC='$(call lp_sdc,$*)' LP_SPEF_SLOW=$(call lp_spef,$*,SS) LP_SPEF_FAST=$(call lp_spef,$*,FF) LP_SDC_TIME_UNIT=$(LP_SDC_TIME_UNIT) \
-		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS)
+		LP_SDC='$(call lp_sdc,$*)' LP_SPEF_SLOW=$(call lp_spef,$*,SS) LP_SPEF_FAST=$(call lp_spef,$*,FF) \
+		$(call lp_stage_settings,$*)
 	cp $(call lp_results,$*)/6_0_release.sdc $(call lp_results,$*)/6_1_fill.sdc
 	cp $(call lp_results,$*)/6_0_release.sdc $(call lp_results,$*)/6_final.sdc
 	$(call lp_make,$*) do-6_report
@@ -84,23 +114,25 @@ views-lp-cvb_tile views-lp-cvb_writer: views-lp-%:
 
 # The top's own cells, swapped against the release 1.2 partition views, from
 # release 1.1's routed top, and its GDS merged with theirs.
-LP_TOP_GDS := $(call lp_results,cvb_tile)/6_final.gds $(call lp_results,cvb_writer)/6_final.gds
+LP_TOP_GDS := $(call lp_results,cvb_tile)/6_final.gds $(call lp_results,cvb_writer)/6_final.gds $(LP_HVT_GDS)
 lp_top_make = $(top_make) OPENROAD_EXE=$(OPENROAD_EXE) FLOW_VARIANT=lp PARTITION_VIEWS=$(LP_VIEWS) \
-	ADDITIONAL_GDS='$(abspath $(LP_TOP_GDS))'
+	DESIGN_CONFIG=$(abspath lp/config.mk) LP_LEVEL_CONFIG=$(abspath flow/cvb/config.mk) ADDITIONAL_GDS='$(abspath $(LP_TOP_GDS))'
 
 .PHONY: lp-cvb
 lp-cvb:
 	test -f $(ECO_TOP_RESULTS)/6_final.odb -a -f $(call lp_spef,cvb,SS) -a -f $(call lp_spef,cvb,FF)
 	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,cvb))
 	test -f $(LP_VIEWS)/cvb_tile/cvb_tile_slow.lib -a -f $(LP_VIEWS)/cvb_writer/cvb_writer_fast.lib
-	rm -rf $(call lp_results,cvb) $(call lp_logs,cvb) $(call lp_reports,cvb)
+	rm -rf $(call lp_results,cvb) $(call lp_logs,cvb) $(call lp_reports,cvb) $(call lp_objects,cvb)
 	mkdir -p $(call lp_results,cvb) $(call lp_reports,cvb)
 	date +%s > $(call lp_reports,cvb)/lp_start.txt
+	printf '%s\n' $(call lp_libs,TT) > $(call lp_reports,cvb)/lp_libs_TT.txt
+	python3 scripts/master_leakage.py $(call lp_reports,cvb)/lp_libs_TT.txt $(call lp_reports,cvb)/lp_leakage.txt
 	cp $(ECO_TOP_RESULTS)/6_final.odb $(call lp_results,cvb)/6_0_release.odb
 	cp $(ECO_TOP_RESULTS)/6_final.sdc $(call lp_results,cvb)/6_0_release.sdc
 	$(lp_top_make) run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_lp \
-		LP_SDC='$(call lp_sdc,cvb)' LP_SPEF_SLOW=$(call lp_spef,cvb,SS) LP_SPEF_FAST=$(call lp_spef,cvb,FF) LP_SDC_TIME_UNIT=$(LP_SDC_TIME_UNIT) \
-		LP_SETUP_GUARD_PS=$(LP_TOP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS) LP_KEEP_BOUNDARY=1
+		LP_SDC='$(call lp_sdc,cvb)' LP_SPEF_SLOW=$(call lp_spef,cvb,SS) LP_SPEF_FAST=$(call lp_spef,cvb,FF) \
+		$(call lp_stage_settings,cvb) LP_KEEP_BOUNDARY=1
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_1_fill.sdc
 	cp $(call lp_results,cvb)/6_0_release.sdc $(call lp_results,cvb)/6_final.sdc
 	$(lp_top_make) do-6_report
@@ -134,10 +166,11 @@ signoff-cvb_tile_lp signoff-cvb_writer_lp signoff-cvb_lp: signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 # Leakage of every placed cell from the kit's Liberty at TT and at SS, 100 C,
-# by threshold class and group, for releases 1.1 and 1.2 of each level.
+# by threshold class and group, for releases 1.1 and 1.2 of each level, and
+# the whole block's by part with its SRAMs, whose model is typical only.
 LP_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-lp_libs = $(foreach group,AO OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(LP_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz)) \
-	$(foreach vt,LVT RVT SLVT,$(LP_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+lp_libs = $(foreach group,AO OA SIMPLE,$(foreach vt,LVT RVT SLVT SRAM,$(LP_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(foreach vt,LVT RVT SLVT SRAM,$(LP_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 		$(LP_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 LP_TABLE_RUNS := cvb_tile:eco cvb_tile:lp cvb_writer:base cvb_writer:lp cvb:eco cvb:lp
 
@@ -152,28 +185,35 @@ leakage-table:
 			$(LP_DIR)/leakage_$${level}_$$variant.csv $(LP_DIR)/libs_TT.txt $(LP_DIR)/libs_SS.txt \
 			'fakeram*' cvb_tile cvb_writer || exit 1; \
 	done
+	printf '%s\n' $(LP_LIBERTY)/fakeram7_64x256.lib $(LP_LIBERTY)/fakeram_256x128.lib > $(LP_DIR)/libs_sram.txt
+	python3 scripts/leakage_block.py $(LP_DIR)/leakage_block.txt $(LP_DIR)/libs_sram.txt \
+		$(foreach run,cvb_tile_eco cvb_writer_base cvb_eco cvb_tile_lp cvb_writer_lp cvb_lp,$(LP_DIR)/leakage_$(run).csv)
 
 # a placed cell that no Liberty file holds must be refused
 leakage-table-cases: leakage-table
 	! python3 scripts/leakage_table.py bad tests/cases/leakage_unknown_cell.def $(LP_DIR)/bad.csv \
 		$(LP_DIR)/libs_TT.txt $(LP_DIR)/libs_SS.txt
 	echo "leakage table: a cell missing from the Liberty is refused"
+	! python3 scripts/leakage_block.py $(LP_DIR)/bad_block.txt $(LP_DIR)/libs_sram.txt tests/cases/leakage_block_no_total.csv \
+		$(LP_DIR)/leakage_cvb_writer_lp.csv $(LP_DIR)/leakage_cvb_lp.csv 2> $(LP_DIR)/bad_block.log
+	grep 'has no single total row' $(LP_DIR)/bad_block.log
 
-# the routed tile of release 1.2 coloured by threshold class, with the LVT
-# cells outlined whose worst path stood within 20 ps of the guard
+# the routed tile of release 1.2 coloured by threshold class, with the cells
+# outlined that stay LVT and whose worst path stood within 20 ps of the guard
 LP_PICTURE_WINDOW_PS := 20
 .PHONY: picture-lp-cvb_tile
 picture-lp-cvb_tile:
 	mkdir -p runs/pictures
-	awk -F'\t' 'NR > 1 && $$4 !~ /^swapped/ && $$3 < $(LP_SETUP_GUARD_PS) + $(LP_PICTURE_WINDOW_PS) { print $$1 }' \
+	awk -F'\t' 'NR > 1 && $$5 ~ /_L$$/ && $$3 != "none" && $$3 < $(LP_SETUP_GUARD_PS) + $(LP_PICTURE_WINDOW_PS) { print $$1 }' \
 		$(call lp_reports,cvb_tile)/lp_cells.tsv > $(call lp_reports,cvb_tile)/lp_critical.txt
 	python3 scripts/vt_picture.py $(call lp_results,cvb_tile)/6_final.def runs/pictures/cvb_tile_lp_vt.png 600 \
 		$(call lp_reports,cvb_tile)/lp_critical.txt \
-		$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+		$(foreach vt,L R SL SRAM,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Each level's GDS against release 1.1's: the same cells, references and
-# shapes, save the masters of the swapped cells, whose pairs differ only on
-# the kit's implant layers. A moved wire and an SLVT master must be refused.
+# shapes, save the masters of the swapped cells (LVT to RVT or HVT, RVT to
+# HVT), whose pairs differ only on the kit's implant layers. A moved wire,
+# an SLVT master and a move to a lower class must be refused.
 LP_GDS_RUNS := cvb_tile:eco:lp cvb_writer:base:lp cvb:eco:lp
 .PHONY: gds-implant-diff gds-implant-diff-cases
 gds-implant-diff:
@@ -190,8 +230,20 @@ gds-implant-diff-cases:
 		cvb_tile $(LP_DIR)/gds-bad/copy.txt
 	! python3 scripts/gds_implant_diff.py $(call lp_release_results,cvb_tile)/6_final.gds $(LP_DIR)/gds-bad/moved_wire.gds \
 		cvb_tile $(LP_DIR)/gds-bad/moved_wire.txt
+	grep 'FAIL, .*own shapes on 20/0 M2 drawing' $(LP_DIR)/gds-bad/moved_wire.txt
 	! python3 scripts/gds_implant_diff.py $(call lp_release_results,cvb_tile)/6_final.gds $(LP_DIR)/gds-bad/sl_master.gds \
 		cvb_tile $(LP_DIR)/gds-bad/sl_master.txt
+	grep 'FAIL, .*LVT to SLVT, not one of' $(LP_DIR)/gds-bad/sl_master.txt
+	python3 scripts/gds_implant_diff.py $(call lp_release_results,cvb_tile)/6_final.gds $(LP_DIR)/gds-bad/hvt.gds \
+		cvb_tile $(LP_DIR)/gds-bad/hvt.txt
+	grep -E '^references: .*\(L->R [0-9]+, L->HVT [1-9][0-9]*, R->HVT [0-9]+\)' $(LP_DIR)/gds-bad/hvt.txt
+	! python3 scripts/gds_implant_diff.py $(call lp_results,cvb_tile)/6_final.gds $(LP_DIR)/gds-bad/downgrade.gds \
+		cvb_tile $(LP_DIR)/gds-bad/downgrade.txt
+	grep 'FAIL, .*RVT to LVT, not one of' $(LP_DIR)/gds-bad/downgrade.txt
+	! python3 scripts/gds_implant_diff.py $(LP_DIR)/gds-bad/hvt.gds $(call lp_results,cvb_tile)/6_final.gds \
+		cvb_tile $(LP_DIR)/gds-bad/hvt_downgrade.txt
+	grep 'FAIL, .*HVT to [LR]VT, not one of' $(LP_DIR)/gds-bad/hvt_downgrade.txt
+	@echo "gds implant diff: a moved wire, an SLVT master and moves to a lower class are refused"
 
 # Slack profile of each level in releases 1.1 and 1.2, on each release's
 # sign-off extraction and effective func constraints: worst setup at SS and hold at FF, the endpoints
@@ -228,10 +280,12 @@ lp-cases:
 	rm -rf $(LP_BAD) $(FLOW_WORK)/cvb_writer/logs/asap7/cvb_writer/lp-bad
 	mkdir -p $(LP_BAD)
 	cp $(call lp_release_results,cvb_writer)/6_final.odb $(LP_BAD)/6_0_release.odb
-	! $(call flow_make,cvb_writer,$(OPENROAD_EXE)) FLOW_VARIANT=lp-bad run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) \
-		RUN_LOG_NAME_STEM=6_0_lp LP_SDC='$(call lp_sdc,cvb_writer)' LP_SDC_TIME_UNIT=ps \
+	printf '%s\n' $(call lp_libs,TT) > $(LP_BAD)/lp_libs_TT.txt
+	python3 scripts/master_leakage.py $(LP_BAD)/lp_libs_TT.txt $(LP_BAD)/lp_leakage.txt
+	! $(call lp_make,cvb_writer) FLOW_VARIANT=lp-bad run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) \
+		RUN_LOG_NAME_STEM=6_0_lp LP_SDC='$(call lp_sdc,cvb_writer)' \
 		LP_SPEF_SLOW=$(call lp_spef,cvb_writer,SS) LP_SPEF_FAST=$(call lp_spef,cvb_writer,FF) \
-		LP_SETUP_GUARD_PS=$(LP_SETUP_GUARD_PS) LP_FREE_PS=$(LP_FREE_PS) > $(LP_DIR)/lp-bad.log 2>&1
+		$(call lp_stage_settings,cvb_writer) LP_SDC_TIME_UNIT=ps LP_LEAKAGE=$(LP_BAD)/lp_leakage.txt > $(LP_DIR)/lp-bad.log 2>&1
 	grep 'the constraints or parasitics are wrong' $(LP_DIR)/lp-bad.log
 	test ! -f $(LP_BAD)/6_1_fill.odb
 	@echo "the swap stage refused sign-off's constraints read in the wrong time unit"
@@ -253,3 +307,31 @@ endpoint-margins-cases:
 		bad=tests/cases/endpoint_margin_worst_mismatch > $(LP_DIR)/endpoint_margins_bad.log
 	grep 'the worst endpoint reads 50.000 ps, and the run.s own worst 40.000 ps' $(LP_DIR)/endpoint_margins_bad.log
 	@echo "endpoint margins refused tests/cases/endpoint_margin_worst_mismatch"
+
+# The kit's HVT masters (its _SRAM class) that the swap stage may take,
+# against their RVT twins: the same LEF outside the implant layers, a
+# Liberty cell at SS, TT and FF, and a GDS cell that differs only on implant
+# layers. A moved pin and a LEF statement that the check does not read must
+# be refused.
+LP_KIT := $(FLOW_HOME)/platforms/asap7
+lp_hvt_class_libs = $(foreach group,AO OA SIMPLE,$(LP_LIBERTY)/asap7sc7p5t_$(group)_SRAM_$(1)_nldm_211120.lib.gz) \
+	$(LP_LIBERTY)/asap7sc7p5t_INVBUF_SRAM_$(1)_nldm_220122.lib.gz $(LP_LIBERTY)/asap7sc7p5t_SEQ_SRAM_$(1)_nldm_220123.lib
+lp_hvt_class_check = python3 scripts/hvt_class_check.py $(LP_KIT)/lef/asap7_tech_1x_201209.lef $(LP_KIT)/KLayout/asap7.lyp \
+	$(1) $(LP_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LP_HVT_GDS) $(LP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(LP_DIR)/hvt_libs_SS.txt $(LP_DIR)/hvt_libs_TT.txt $(LP_DIR)/hvt_libs_FF.txt $(2)
+
+.PHONY: hvt-class hvt-class-cases
+hvt-class:
+	mkdir -p $(LP_DIR)
+	$(foreach corner,SS TT FF,printf '%s\n' $(call lp_hvt_class_libs,$(corner)) > $(LP_DIR)/hvt_libs_$(corner).txt;)
+	$(call lp_hvt_class_check,$(LP_KIT)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef,$(LP_DIR)/hvt_class.txt)
+
+hvt-class-cases: hvt-class
+	rm -rf $(LP_DIR)/hvt-bad
+	python3 tests/cases/hvt_moved_pin.py $(LP_KIT)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(LP_DIR)/hvt-bad
+	! $(call lp_hvt_class_check,$(LP_DIR)/hvt-bad/moved_pin.lef,$(LP_DIR)/hvt-bad/moved_pin.txt) > $(LP_DIR)/hvt-bad/moved_pin.log
+	grep 'NAND2xp33_ASAP7_75t_SRAM: LEF pin B PORT shapes differ' $(LP_DIR)/hvt-bad/moved_pin.log
+	! $(call lp_hvt_class_check,$(LP_DIR)/hvt-bad/unknown_statement.lef,$(LP_DIR)/hvt-bad/unknown_statement.txt) \
+		> $(LP_DIR)/hvt-bad/unknown_statement.log
+	grep 'MACRO NAND2xp33_ASAP7_75t_SRAM PIN A: unknown statement ANTENNAGATEAREA' $(LP_DIR)/hvt-bad/unknown_statement.log
+	echo "hvt class: a moved pin and an unknown LEF statement are refused"

@@ -5,7 +5,7 @@
 RELEASES := 1.0 1.1 1.2
 RELEASE_TITLE_1.0 := release 1.0
 RELEASE_TITLE_1.1 := release 1.1, ECO of 1.0: symmetric cost clamp
-RELEASE_TITLE_1.2 := release 1.2, leakage recovery on 1.1: LVT to RVT swap, every metal layer frozen
+RELEASE_TITLE_1.2 := release 1.2, leakage recovery on 1.1: LVT and RVT cells to RVT or HVT, every metal layer frozen
 RELEASE_ECO_LEVELS := cvb_tile cvb
 
 release_known = $(if $(filter $(RELEASES),$(1)),,$(error no release '$(1)', only $(RELEASES)))

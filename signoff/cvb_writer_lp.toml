@@ -6,16 +6,17 @@ synth = "build/synth/cvb_writer/cvb_writer.v"
 def = "build/flow/cvb_writer/results/asap7/cvb_writer/lp/6_final.def"
 gds = "build/flow/cvb_writer/results/asap7/cvb_writer/lp/6_final.gds"
 
-# Release 1.1's routed writer, of which release 1.2 swaps LVT cells to their
-# RVT twins in place. netlist and base_layers are not kept: a swap changes a
-# cell's master name and its threshold implant, and nothing else.
+# Release 1.1's routed writer, of which release 1.2 swaps LVT and RVT cells
+# in place to their RVT or HVT twins (HVT: the kit's _SRAM class). netlist
+# and base_layers are not kept: a swap changes a cell's master name and its
+# threshold implant, and nothing else.
 [frozen]
 start = "build/flow/cvb_writer/results/asap7/cvb_writer/base/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 # No cell is added, removed or moved and no net is routed again; each
-# resized cell is one of the swaps that the stage reports (1374).
+# resized cell is one of the swaps that the stage reports (18096).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -34,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 1399
+max = 18096
 
 # Standard-cell leakage at TT, the release's aim: at most half of release
 # 1.1's. Release 1.1's sign-off gave 2.0681 mW for the
