@@ -2,16 +2,20 @@ Release 1.2
 ===========
 
 Release 1.2 is release 1.1 with standard-cell leakage recovered by swapping
-LVT cells to their RVT twins on release 1.1's routed databases
-(``runs/leakage-recovery.rst``). Its release run below rebuilt releases 1.0
-and 1.1 and then release 1.2 from an empty build folder. Every level of
-releases 1.0 and 1.1 gave ``SIGNOFF PASS`` and every project check of
-both passed again. Release 1.2's three levels gave ``SIGNOFF FAIL`` at the
-release bars, where nothing may be open, on the goal that holds the
-release's leakage aim and, at the top, on the levels check that needs the
-partitions' runs to pass; every other check passed, and every project
-check passed on release 1.2's flat routed design. Release 1.2 is therefore
-**not signed off**, and has no tag.
+cells to higher threshold classes on release 1.1's routed databases
+(``runs/leakage-recovery.rst``). Its fourth attempt, with the kit's HVT
+class (``f499fe6``), had no release run: its development build ended too
+late for one, so the lock check in a release run stays unshown. The run
+below is the release run of the third attempt, LVT to RVT only.
+
+That run rebuilt releases 1.0 and 1.1 and then release 1.2 from an empty
+build folder. Every level of releases 1.0 and 1.1 gave ``SIGNOFF PASS``
+and every project check of both passed again. Release 1.2's three levels
+gave ``SIGNOFF FAIL`` at the release bars, where nothing may be open, on
+the goal that holds the release's leakage aim and, at the top, on the
+levels check that needs the partitions' runs to pass; every other check
+passed, and every project check passed on release 1.2's flat routed
+design. Release 1.2 is therefore **not signed off**, and has no tag.
 
 Release run
 -----------

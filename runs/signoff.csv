@@ -34,11 +34,11 @@ cvb_lp,core_area_um2,100320
 cvb_lp,die_area_um2,101063
 cvb_lp,excepted_endpoints,96
 cvb_lp,exceptions,4
-cvb_lp,hold_slack_ns,0.015797
+cvb_lp,hold_slack_ns,0.015604
 cvb_lp,period_ns,0.889
-cvb_lp,power_mw,186.998
-cvb_lp,setup_slack_ns,0.035266
-cvb_lp,std_cell_leakage_mw,0.00267257
+cvb_lp,power_mw,186.407
+cvb_lp,setup_slack_ns,0.050012
+cvb_lp,std_cell_leakage_mw,0.00207256
 cvb_lp,synth_cells,4919
 cvb_lp,timed_endpoints,11488
 cvb_lp,wire_length_um,167342
@@ -77,11 +77,11 @@ cvb_tile_lp,core_area_um2,5440.56
 cvb_tile_lp,die_area_um2,5619.77
 cvb_tile_lp,excepted_endpoints,0
 cvb_tile_lp,exceptions,2
-cvb_tile_lp,hold_slack_ns,0.013322
+cvb_tile_lp,hold_slack_ns,0.013225
 cvb_tile_lp,period_ns,0.889
-cvb_tile_lp,power_mw,7.25284
-cvb_tile_lp,setup_slack_ns,0.035077
-cvb_tile_lp,std_cell_leakage_mw,0.00637934
+cvb_tile_lp,power_mw,7.16719
+cvb_tile_lp,setup_slack_ns,0.035013
+cvb_tile_lp,std_cell_leakage_mw,0.00592138
 cvb_tile_lp,synth_cells,19760
 cvb_tile_lp,timed_endpoints,12352
 cvb_tile_lp,wire_length_um,98436.5
@@ -104,11 +104,11 @@ cvb_writer_lp,core_area_um2,50209.4
 cvb_writer_lp,die_area_um2,50695.8
 cvb_writer_lp,excepted_endpoints,16
 cvb_writer_lp,exceptions,3
-cvb_writer_lp,hold_slack_ns,0.015102
+cvb_writer_lp,hold_slack_ns,0.013439
 cvb_writer_lp,period_ns,0.889
-cvb_writer_lp,power_mw,111.387
-cvb_writer_lp,setup_slack_ns,0.036158
-cvb_writer_lp,std_cell_leakage_mw,0.00332513
+cvb_writer_lp,power_mw,111.17
+cvb_writer_lp,setup_slack_ns,0.03605
+cvb_writer_lp,std_cell_leakage_mw,0.00239828
 cvb_writer_lp,synth_cells,13210
 cvb_writer_lp,timed_endpoints,22242
 cvb_writer_lp,wire_length_um,526915

@@ -21,7 +21,9 @@ rows are release 1.2's swap stages on release 1.1's databases
 extraction and constraints in the rows of ``6c5a036`` (second attempt),
 sign-off's extraction and effective constraints of release 1.1 from
 ``73d6dc3`` on (third attempt; the writer's +30.4 ps is its lockup-latch
-paths to ``scan_out``, which sign-off leaves out of its figure).
+paths to ``scan_out``, which sign-off leaves out of its figure). The rows
+of the fourth attempt, with the HVT class, are tile runs a and d of the
+record, whose settings were not committed, and ``f499fe6``.
 
 ============= ========= ============= ========= ========== ====== ======== ===== ==========
 Level         Commit    Stage         WNS ps    TNS ps     Hold   Overflow DRC   Area um2
@@ -95,4 +97,14 @@ cvb_writer_lp 73d6dc3   Vt swap       +30.4     0          +15.1  n/a      n/a  
 cvb_writer_lp 146dec8   sign-off      +36.2     0          +15.1  n/a      0     n/a
 cvb_lp        146dec8   Vt swap       +36.0     0          +15.8  n/a      n/a   n/a
 cvb_lp        146dec8   sign-off      +35.3     0          +15.8  n/a      0     1,714
+cvb_tile_lp   none      Vt swap       +35.0     0          +13.3  n/a      n/a   3,232
+cvb_tile_lp   none      sign-off      +33.5     0          +13.3  n/a      0     3,232
+cvb_tile_lp   none      Vt swap       +35.0     0          +13.2  n/a      n/a   3,232
+cvb_tile_lp   none      sign-off      +35.0     0          +13.2  n/a      0     3,232
+cvb_tile_lp   f499fe6   Vt swap       +35.0     0          +13.2  n/a      n/a   3,232
+cvb_tile_lp   f499fe6   sign-off      +35.0     0          +13.2  n/a      0     3,232
+cvb_writer_lp f499fe6   Vt swap       +30.4     0          +13.4  n/a      n/a   n/a
+cvb_writer_lp f499fe6   sign-off      +36.1     0          +13.4  n/a      0     n/a
+cvb_lp        f499fe6   Vt swap       +50.8     0          +15.6  n/a      n/a   n/a
+cvb_lp        f499fe6   sign-off      +50.0     0          +15.6  n/a      0     1,714
 ============= ========= ============= ========= ========== ====== ======== ===== ==========
