@@ -73,7 +73,8 @@ check-budgets-inputs: check-flat-inputs
 			> $(FLAT_DIR)/$$run.ports.log 2>&1 || { tail -5 $(FLAT_DIR)/$$run.ports.log; exit 1; }; \
 	done
 
-# A tile budget that leaves the left step no time outside must be refused.
+# A tile budget that leaves the left step no time outside must be refused,
+# and so must sign-off constraints that time the ports from two registers.
 check-budgets-cases: check-budgets-inputs
 	rm -rf $(CHECK_DIR)/budgets-bad
 	mkdir -p $(CHECK_DIR)/budgets-bad
@@ -84,6 +85,11 @@ check-budgets-cases: check-budgets-inputs
 	! python3 scripts/budget_correlation.py $(CHECK_DIR)/budgets-bad > $(CHECK_DIR)/budgets-bad/report.txt
 	grep -q 'u_tile0/left_step setup budget' $(CHECK_DIR)/budgets-bad/budget_failures.txt
 	@echo "budget correlation refused tests/cases/cvb_tile_loose_budget.sdc"
+	! CHECK_LEVEL=cvb_writer CHECK_CORNER=slow CHECK_OUT=$(CHECK_DIR)/budgets-bad/cvb_writer_two.ports \
+		CHECK_EFFECTIVE=tests/cases/effective_two_references.sdc CHECK_INPUTS=$(FLAT_DIR)/inputs.tcl \
+		$(CHECK_TIMER) scripts/partition_ports.tcl > $(CHECK_DIR)/budgets-bad/cvb_writer_two.log 2>&1
+	grep -q 'names 2 reference pins, not one' $(CHECK_DIR)/budgets-bad/cvb_writer_two.log
+	@echo "partition ports refused tests/cases/effective_two_references.sdc"
 
 # gate-level simulations of the flat netlist, with the kit's cell models
 SIM_DIR := $(CHECK_DIR)/sim

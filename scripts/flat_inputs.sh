@@ -25,6 +25,15 @@ for level in cvb_tile cvb_writer cvb; do
       echo "set netlist($level) $(realpath $signoff/layout/final.v)" >> $inputs.new
       echo "set spef($level,slow) $(realpath $signoff/parasitics/SS.spef)" >> $inputs.new
       echo "set spef($level,fast) $(realpath $signoff/parasitics/FF.spef)" >> $inputs.new
+      # the constraints as sign-off read them, for its reference pins
+      for corner in slow:SS fast:FF; do
+        effective=$signoff/timing/func/${corner#*:}/effective.sdc
+        if [ ! -f $effective ]; then
+          echo "flat inputs: sign-off's run of $level has no $effective" >&2
+          exit 1
+        fi
+        echo "set effective($level,${corner%:*}) $(realpath $effective)" >> $inputs.new
+      done
     elif [ -f $results/6_final.v -a -f $results/6_final.spef ]; then
       echo "set stage($level) routed" >> $inputs.new
       echo "set source($level) {flow extraction}" >> $inputs.new
