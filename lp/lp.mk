@@ -31,12 +31,14 @@ LP_TOP_SETUP_GUARD_PS := 36
 LP_PASSES := 60:LR 30:L 15:L 0:L 30:R 15:R 0:R
 
 # The aim is half of release 1.1's standard-cell leakage at TT. The stage
-# estimates it by summing each cell's leakage from the kit's Liberty, which
-# read release 1.2's third attempt 1.8 points over sign-off's figure at the
-# tile and 1.9 at the writer, and 0.4 under it at the top, so the margin is
-# 5 points.
+# estimates it from each cell's leakage in release 1.1's sign-off power run,
+# scaled by the Liberty defaults of the old and new masters. On the 12,794
+# swaps of the fourth attempt's tile, that estimate of the swapped cells
+# came within 0.5% of sign-off's figure for them (618.8 against 621.5 nW),
+# where the kit's Liberty defaults alone had read the tile 1.8 points over
+# sign-off's figure. The margin is 2 points.
 LP_AIM_PCT := 50
-LP_AIM_MARGIN_PCT := 5
+LP_AIM_MARGIN_PCT := 2
 
 # The stage times release 1.1 with sign-off's extraction of each corner
 # (SS.spef for setup, FF.spef for hold), so that the guard stands in the
@@ -52,6 +54,8 @@ lp_release_signoff = build/signoff/$(if $(filter cvb_writer,$(1)),cvb_writer,$(1
 lp_spef = $(if $(filter signoff,$(LP_PARASITICS)),$(abspath $(call lp_release_signoff,$(1))/parasitics/$(2).spef),$(abspath $(call lp_release_results,$(1))/6_final.spef))
 lp_sdc = $(if $(filter signoff,$(LP_PARASITICS)),$(abspath $(call lp_release_signoff,$(1))/timing/func/SS/effective.sdc),$(abspath $(call lp_results,$(1))/6_0_release.sdc constraints/$(1)_func.sdc))
 LP_SDC_TIME_UNIT := $(if $(filter signoff,$(LP_PARASITICS)),ns,ps)
+# each cell's leakage at TT as sign-off's power run of release 1.1 gave it
+lp_power = $(if $(filter signoff,$(LP_PARASITICS)),$(abspath $(call lp_release_signoff,$(1))/power/instances.tsv))
 
 # where each level of release 1.1 lies
 lp_release_results = $(if $(filter cvb_writer,$(1)),$(call flow_results,$(1)),$(FLOW_WORK)/$(1)/results/asap7/$(1)/eco)
@@ -66,12 +70,13 @@ lp_make = $(call flow_make,$(1),$(OPENROAD_EXE)) FLOW_VARIANT=$(LP_VARIANT) \
 	DESIGN_CONFIG=$(abspath lp/config.mk) LP_LEVEL_CONFIG=$(abspath flow/$(1)/config.mk) ADDITIONAL_GDS=$(LP_HVT_GDS)
 lp_stage_settings = LP_SDC_TIME_UNIT=$(LP_SDC_TIME_UNIT) LP_SETUP_GUARD_PS=$(if $(filter cvb,$(1)),$(LP_TOP_SETUP_GUARD_PS),$(LP_SETUP_GUARD_PS)) \
 	LP_PASSES='$(LP_PASSES)' LP_AIM_PCT=$(LP_AIM_PCT) LP_AIM_MARGIN_PCT=$(LP_AIM_MARGIN_PCT) \
-	LP_LEAKAGE=$(abspath $(call lp_reports,$(1))/lp_leakage.txt) $(if $(LP_SWAP_LIMIT),LP_SWAP_LIMIT=$(LP_SWAP_LIMIT))
+	LP_LEAKAGE=$(abspath $(call lp_reports,$(1))/lp_leakage.txt) $(if $(LP_SWAP_LIMIT),LP_SWAP_LIMIT=$(LP_SWAP_LIMIT)) \
+	$(if $(call lp_power,$(1)),LP_INSTANCE_LEAKAGE=$(call lp_power,$(1)))
 
 .PHONY: lp-cvb_tile lp-cvb_writer
 lp-cvb_tile lp-cvb_writer: lp-%:
 	test -f $(call lp_release_results,$*)/6_final.odb -a -f $(call lp_spef,$*,SS) -a -f $(call lp_spef,$*,FF)
-	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,$*))
+	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,$*) -a -f $(call lp_power,$*))
 	rm -rf $(call lp_results,$*) $(call lp_logs,$*) $(call lp_reports,$*) $(call lp_objects,$*)
 	mkdir -p $(call lp_results,$*) $(call lp_reports,$*)
 	date +%s > $(call lp_reports,$*)/lp_start.txt
@@ -121,7 +126,7 @@ lp_top_make = $(top_make) OPENROAD_EXE=$(OPENROAD_EXE) FLOW_VARIANT=lp PARTITION
 .PHONY: lp-cvb
 lp-cvb:
 	test -f $(ECO_TOP_RESULTS)/6_final.odb -a -f $(call lp_spef,cvb,SS) -a -f $(call lp_spef,cvb,FF)
-	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,cvb))
+	$(if $(filter signoff,$(LP_PARASITICS)),test -f $(call lp_sdc,cvb) -a -f $(call lp_power,cvb))
 	test -f $(LP_VIEWS)/cvb_tile/cvb_tile_slow.lib -a -f $(LP_VIEWS)/cvb_writer/cvb_writer_fast.lib
 	rm -rf $(call lp_results,cvb) $(call lp_logs,cvb) $(call lp_reports,cvb) $(call lp_objects,cvb)
 	mkdir -p $(call lp_results,cvb) $(call lp_reports,cvb)
@@ -272,7 +277,9 @@ endef
 $(foreach level,cvb_tile cvb_writer cvb,$(foreach release,1.1 1.2,$(eval $(call lp_profile_rule,$(level),$(release)))))
 
 # The swap stage must refuse release 1.1's timing when it reads wrong: here
-# sign-off's constraints, written in ns, read as the kit's ps.
+# sign-off's constraints, written in ns, read as the kit's ps. It must also
+# refuse a table of cells' leakage that gives a cell another master than
+# the database does.
 LP_BAD := $(FLOW_WORK)/cvb_writer/results/asap7/cvb_writer/lp-bad
 .PHONY: lp-cases
 lp-cases:
@@ -289,6 +296,17 @@ lp-cases:
 	grep 'the constraints or parasitics are wrong' $(LP_DIR)/lp-bad.log
 	test ! -f $(LP_BAD)/6_1_fill.odb
 	@echo "the swap stage refused sign-off's constraints read in the wrong time unit"
+	awk -F'\t' -v OFS='\t' '!done && $$2 ~ /^INVx1_ASAP7_75t_R$$/ { sub(/_R$$/, "_L", $$2); done = 1 } 1' \
+		$(call lp_power,cvb_writer) > $(LP_BAD)/instances_wrong_master.tsv
+	! cmp -s $(call lp_power,cvb_writer) $(LP_BAD)/instances_wrong_master.tsv
+	! $(call lp_make,cvb_writer) FLOW_VARIANT=lp-bad run RUN_SCRIPT=$(abspath flow/scripts/vt_swap.tcl) \
+		RUN_LOG_NAME_STEM=6_0_lp_table LP_SDC='$(call lp_sdc,cvb_writer)' \
+		LP_SPEF_SLOW=$(call lp_spef,cvb_writer,SS) LP_SPEF_FAST=$(call lp_spef,cvb_writer,FF) \
+		$(call lp_stage_settings,cvb_writer) LP_LEAKAGE=$(LP_BAD)/lp_leakage.txt \
+		LP_INSTANCE_LEAKAGE=$(LP_BAD)/instances_wrong_master.tsv > $(LP_DIR)/lp-bad-table.log 2>&1
+	grep 'INVx1_ASAP7_75t_L, the database as INVx1_ASAP7_75t_R' $(LP_DIR)/lp-bad-table.log
+	test ! -f $(LP_BAD)/6_1_fill.odb
+	@echo "the swap stage refused a leakage table whose master differs from the database's"
 
 # Endpoints within 5 ps of the worst setup slack, in each level's sign-off
 # of releases 1.1 and 1.2 (sign-off's own timing facts, func mode at SS). A

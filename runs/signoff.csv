@@ -77,11 +77,11 @@ cvb_tile_lp,core_area_um2,5440.56
 cvb_tile_lp,die_area_um2,5619.77
 cvb_tile_lp,excepted_endpoints,0
 cvb_tile_lp,exceptions,2
-cvb_tile_lp,hold_slack_ns,0.013225
+cvb_tile_lp,hold_slack_ns,0.014018
 cvb_tile_lp,period_ns,0.889
-cvb_tile_lp,power_mw,7.16719
-cvb_tile_lp,setup_slack_ns,0.035013
-cvb_tile_lp,std_cell_leakage_mw,0.00592138
+cvb_tile_lp,power_mw,7.16364
+cvb_tile_lp,setup_slack_ns,0.035146
+cvb_tile_lp,std_cell_leakage_mw,0.00561511
 cvb_tile_lp,synth_cells,19760
 cvb_tile_lp,timed_endpoints,12352
 cvb_tile_lp,wire_length_um,98436.5
@@ -104,11 +104,11 @@ cvb_writer_lp,core_area_um2,50209.4
 cvb_writer_lp,die_area_um2,50695.8
 cvb_writer_lp,excepted_endpoints,16
 cvb_writer_lp,exceptions,3
-cvb_writer_lp,hold_slack_ns,0.013439
+cvb_writer_lp,hold_slack_ns,0.015505
 cvb_writer_lp,period_ns,0.889
-cvb_writer_lp,power_mw,111.17
-cvb_writer_lp,setup_slack_ns,0.03605
-cvb_writer_lp,std_cell_leakage_mw,0.00239828
+cvb_writer_lp,power_mw,111.172
+cvb_writer_lp,setup_slack_ns,0.045884
+cvb_writer_lp,std_cell_leakage_mw,0.00248769
 cvb_writer_lp,synth_cells,13210
 cvb_writer_lp,timed_endpoints,22242
 cvb_writer_lp,wire_length_um,526915

@@ -16,7 +16,7 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 # No cell is added, removed or moved and no net is routed again; each
-# resized cell is one of the swaps that the stage reports (8835).
+# resized cell is one of the swaps that the stage reports (8768).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 8835
+max = 8768
 
 # Standard-cell leakage at TT, the release's aim: at most half of release
 # 1.1's. Release 1.1's sign-off gave 0.77782 mW for the

@@ -30,7 +30,7 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 # No cell is added, removed or moved and no net is routed again; each
-# resized cell is one of the swaps that the stage reports (12794).
+# resized cell is one of the swaps that the stage reports (12902).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -49,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 12794
+max = 12902
 
 # Standard-cell leakage at TT, the release's aim: at most half of release
 # 1.1's. Release 1.1's sign-off gave 0.011656 mW for the

@@ -26,6 +26,13 @@
 # costs at the cell's output, tries that move first, and stops once the
 # estimated leakage has reached the aim with its margin. Ties go by name,
 # so the stage repeats exactly at a pinned thread count.
+#
+# Leakage is each cell's own where LP_INSTANCE_LEAKAGE names a table of
+# sign-off's power run on the release database: that run weighs each cell's
+# leakage states, so that one master leaks 0.4 to 1.1 times its Liberty
+# default, cell by cell. A cell's leakage in another class is its own
+# scaled by the ratio of the two masters' Liberty defaults. Without the
+# table, each cell counts its master's Liberty default.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -121,6 +128,44 @@ proc lp_leakage { master } {
     error "lp: no leakage for $master in $::env(LP_LEAKAGE)"
   }
   return [dict get $::leakage $master]
+}
+
+# sign-off's leakage of each cell of the release database, in W
+set weight [dict create]
+if { [info exists ::env(LP_INSTANCE_LEAKAGE)] && $::env(LP_INSTANCE_LEAKAGE) ne "" } {
+  set weight_file [open $::env(LP_INSTANCE_LEAKAGE)]
+  set header [split [gets $weight_file] "\t"]
+  set columns {}
+  foreach column {instance cell leakage_w} {
+    set index [lsearch -exact $header $column]
+    if { $index < 0 } {
+      error "lp: no column $column in $::env(LP_INSTANCE_LEAKAGE)"
+    }
+    lappend columns $index
+  }
+  while { [gets $weight_file line] >= 0 } {
+    set fields [split $line "\t"]
+    lassign [lmap index $columns { lindex $fields $index }] instance cell watts
+    if { $instance eq "" || ![string is double -strict $watts] } {
+      error "lp: cannot parse '$line' in $::env(LP_INSTANCE_LEAKAGE)"
+    }
+    dict set weight $instance [list $cell $watts]
+  }
+  close $weight_file
+  if { [dict size $weight] == 0 } {
+    error "lp: $::env(LP_INSTANCE_LEAKAGE) lists no cells"
+  }
+}
+# each cell's sign-off leakage, in pW, under its timing name, with the
+# master that it had then
+set cell_weight [dict create]
+
+proc lp_cell_leakage { name master } {
+  if { [dict exists $::cell_weight $name] } {
+    lassign [dict get $::cell_weight $name] base watts
+    return [expr { $watts * 1e12 * [lp_leakage $master] / [lp_leakage $base] }]
+  }
+  return [lp_leakage $master]
 }
 
 proc lp_slack { pin kind } {
@@ -228,9 +273,22 @@ set kept_cells 0
 set original [dict create]
 set database_name [dict create]
 set total 0.0
+set weighted 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  set total [expr { $total + [lp_leakage $master] }]
+  if { [dict size $weight] && [lp_leakage $master] > 0 } {
+    set sta_name [get_full_name [get_cells [$inst getName]]]
+    if { ![dict exists $weight $sta_name] } {
+      error "lp: no leakage for $sta_name in $::env(LP_INSTANCE_LEAKAGE)"
+    }
+    lassign [dict get $weight $sta_name] cell watts
+    if { $cell ne $master } {
+      error "lp: $::env(LP_INSTANCE_LEAKAGE) gives $sta_name as $cell, the database as $master"
+    }
+    dict set cell_weight [$inst getName] [list $master $watts]
+    incr weighted
+  }
+  set total [expr { $total + [lp_cell_leakage [$inst getName] $master] }]
   set class [lp_class $master]
   if { $class eq "" || [lindex $class 1] ni {L R} } {
     continue
@@ -278,8 +336,9 @@ foreach inst [$block getInsts] {
 }
 set start_total $total
 set aim [expr { $start_total * ($::env(LP_AIM_PCT) - $::env(LP_AIM_MARGIN_PCT)) / 100.0 }]
-puts [format "lp: standard-cell leakage at TT %.1f nW, the aim with its margin %.1f nW (%s%% less %s points)" \
-  [expr { $start_total / 1e3 }] [expr { $aim / 1e3 }] $::env(LP_AIM_PCT) $::env(LP_AIM_MARGIN_PCT)]
+puts [format "lp: standard-cell leakage at TT %.1f nW, the aim with its margin %.1f nW (%s%% less %s points), %s" \
+  [expr { $start_total / 1e3 }] [expr { $aim / 1e3 }] $::env(LP_AIM_PCT) $::env(LP_AIM_MARGIN_PCT) \
+  [expr { $weighted ? "each of $weighted cells by sign-off's leakage" : "each cell by its master's Liberty default" }]]
 puts "lp: [dict size $original] LVT and RVT cells at or above the guard of $guard ps,\
   $kept_cells below it, $clock_cells clock cells and $boundary_cells boundary cells kept"
 
@@ -377,7 +436,7 @@ foreach entry $passes {
     }
     if { $pass == 1 } {
       set target [lindex [lp_moves $master] 0]
-      lappend ranked [list [expr { [lp_leakage $master] - [lp_leakage $target] }] $name [lp_moves $master] $cell_floor]
+      lappend ranked [list [expr { [lp_cell_leakage $name $master] - [lp_cell_leakage $name $target] }] $name [lp_moves $master] $cell_floor]
       continue
     }
 
@@ -388,7 +447,7 @@ foreach entry $passes {
       replace_cell $name $target
       set cost [expr { max($slack - [lp_output_slack $name], 0.01) }]
       replace_cell $name $master
-      lappend options [list [expr { ([lp_leakage $master] - [lp_leakage $target]) / $cost }] $target]
+      lappend options [list [expr { ([lp_cell_leakage $name $master] - [lp_cell_leakage $name $target]) / $cost }] $target]
     }
     set options [lsort -real -decreasing -index 0 $options]
     lappend ranked [list [lindex $options 0 0] $name [lmap option $options { lindex $option 1 }] $cell_floor]
@@ -408,7 +467,7 @@ foreach entry $passes {
     set done 0
     foreach target $targets {
       if { [lp_try $name $master $target $cell_floor] } {
-        set total [expr { $total - [lp_leakage $master] + [lp_leakage $target] }]
+        set total [expr { $total - [lp_cell_leakage $name $master] + [lp_cell_leakage $name $target] }]
         dict lappend history $name $master
         dict set order $name [incr sequence]
         dict set outcome $name [format "pass %d %s" $pass [lindex [lp_class $target] 1]]
@@ -439,7 +498,7 @@ proc lp_restore { name } {
   set steps [dict get $::history $name]
   set previous [lindex $steps end]
   replace_cell $name $previous
-  set ::total [expr { $::total - [lp_leakage $master] + [lp_leakage $previous] }]
+  set ::total [expr { $::total - [lp_cell_leakage $name $master] + [lp_cell_leakage $name $previous] }]
   if { [llength $steps] == 1 } {
     dict unset ::history $name
     dict set ::outcome $name "undone"
