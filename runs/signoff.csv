@@ -36,9 +36,9 @@ cvb_lp,excepted_endpoints,96
 cvb_lp,exceptions,4
 cvb_lp,hold_slack_ns,0.015604
 cvb_lp,period_ns,0.889
-cvb_lp,power_mw,186.407
-cvb_lp,setup_slack_ns,0.050012
-cvb_lp,std_cell_leakage_mw,0.00207256
+cvb_lp,power_mw,186.396
+cvb_lp,setup_slack_ns,0.052686
+cvb_lp,std_cell_leakage_mw,0.00212377
 cvb_lp,synth_cells,4919
 cvb_lp,timed_endpoints,11488
 cvb_lp,wire_length_um,167342
