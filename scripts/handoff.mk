@@ -184,3 +184,29 @@ handoff-cases:
 		tests/cases/handoff_open_tool > $(HANDOFF_CASES)/sources-open.log
 	grep 'verdict of handoff_open_tool .* is FAIL, not PASS' $(HANDOFF_CASES)/sources-open.log
 	@echo "the hand-off refused tests/cases/handoff_open_tool, whose only open item is a fault of sign-off"
+
+# Release 1.2's hand-off against release 1.1's layouts and views: each
+# level's LEF byte for byte equal, and its GDS differing only on the
+# threshold implants (scripts/gds_implant_diff.py, whose bad cases are
+# gds-implant-diff-cases). A LEF that differs must be refused.
+HANDOFF_COMPARE_LEVELS := cvb_tile cvb_writer cvb
+.PHONY: handoff-compare handoff-compare-cases
+handoff-compare:
+	test -f build/handoff-1.2/manifest.sha256
+	mkdir -p build/handoff-compare
+	$(foreach level,$(HANDOFF_COMPARE_LEVELS),$(call handoff_compare_level,$(level)))
+
+define handoff_compare_level
+	cmp build/handoff-1.2/$(1)/$(1).lef $(call release_views,1.1)/$(1)/$(1).lef
+	@echo "$(1): LEF equal to release 1.1's"
+	python3 scripts/gds_implant_diff.py $(call release_results,1.1,$(1))/6_final.gds \
+		build/handoff-1.2/$(1)/$(1).gds $(1) build/handoff-compare/gds_$(1).txt > /dev/null
+	grep -m1 '^references:' build/handoff-compare/gds_$(1).txt
+	grep -x 'gds implant diff: PASS' build/handoff-compare/gds_$(1).txt
+
+endef
+
+handoff-compare-cases: handoff-compare
+	sed '0,/^  SIZE /s/^  SIZE \([0-9.]*\)/  SIZE 1\1/' build/handoff-1.2/cvb_tile/cvb_tile.lef > build/handoff-compare/cvb_tile_resized.lef
+	! cmp -s build/handoff-compare/cvb_tile_resized.lef $(call release_views,1.1)/cvb_tile/cvb_tile.lef
+	@echo "handoff compare: a LEF that differs from release 1.1's is refused"
