@@ -160,3 +160,14 @@ as a fault of the sign-off command, is refused. In the clone of the first
 build's release run (``3bc62bc``) both hand-offs held 76 files; in that of
 the second build (``6a18c82``) release 1.1's held 76 files again, with the
 ECO's new tile (``runs/release-1.1.rst``).
+
+Release 1.2
+-----------
+
+``make handoff HANDOFF_RELEASE=1.2`` builds release 1.2 under
+``build/handoff-1.2/`` from the three levels of flow variant ``lp`` and
+their sign-off runs, and ``make handoff-compare handoff-compare-cases``
+compares it with release 1.1: each level's LEF must equal release 1.1's
+view byte for byte, and its GDS must differ from release 1.1's only on the
+threshold implants (``scripts/gds_implant_diff.py``); a LEF with a changed
+size is refused. In the development build of ``3dbdcb3`` it held 76 files, 551 MB, and took 173 s; the comparison passed at all three levels (tile 12,902, writer 17,755 and top 39,425 references swapped, none with another change).

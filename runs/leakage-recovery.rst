@@ -10,19 +10,19 @@ wire changes; only the threshold implant and the master name differ.
 Clock-tree cells and clock gates keep their masters. Releases 1.0 and 1.1
 are unchanged.
 
-**Status: not signed off.** The writer signs off (``SIGNOFF PASS``, 42.1%
-of release 1.1's standard-cell leakage at TT) and the top's own cells meet
-the aim (46.9%). The tile misses it: 0.0059214 mW against the aim's
-0.005828 mW, 50.8% of release 1.1's, with its setup at +35.01 ps.
-Its sign-off says ``SIGNOFF OPEN`` on that goal alone, and the top's says
-OPEN on its levels check, which needs the tile's run to pass. The open
-items stand in ``signoff/pending``. On the flat design the budget
-correlation fails at 79 of the writer's outputs, so the margin policy is
-not met either. No release run was made of this attempt.
+**Status: every level gives SIGNOFF PASS in the development build; the
+release run had not ended when this landed.** Release 1.2 meets its
+leakage aim at every level by sign-off's figures and keeps every margin
+of its policy: the tile 48.2% of release 1.1's standard-cell leakage at
+TT, the writer 43.7%, the top's own cells 48.1% and the whole block 47.7%.
+The release run of ``a28027b`` (``make signoff SIGNOFF_FLAGS=--release``
+in a fresh clone where sign-off finds the locked files) was still running
+when these records landed, so release 1.2 has no tag yet.
 
-Figures below come from the development build of 2026-12-23 on release
-1.1's databases of the build before, four threads for each tool run, with
-the stage and configurations of ``f499fe6``.
+Figures below come from the development build of ``3dbdcb3`` on
+2026-12-23, which rebuilt release 1.0's layouts, release 1.1 and its
+sign-off runs from an empty build folder and then release 1.2, four
+threads for each tool run.
 
 Four attempts
 -------------
@@ -38,15 +38,18 @@ Attempt                          Tile TT    Writer TT  Top TT     What decided i
 3. as 2, on release 1.1's        54.7%      58.4%      60.5%      the guard in sign-off's own terms;
    sign-off extraction and                                        LVT to RVT alone cannot reach 50%
    effective constraints                                          (writer floor about 56%)
-4. LVT and RVT to RVT or HVT,    50.8%      42.1%      46.9%      the HVT class; the tile's cost
-   by leakage saved per ps,                                       datapath holds 4,139 LVT cells at
-   from release 1.1 again                                         the +35 ps guard
+4. LVT and RVT to RVT or HVT,    48.2%      43.7%      48.1%      the HVT class, and each cell weighed
+   by leakage saved per ps,                                       by its own leakage in release 1.1's
+   from release 1.1 again                                         sign-off (tile run f)
 ================================ ========== ========== ========== ===================================
 
 The fourth attempt is release 1.2. It starts again from release 1.1's
 routed databases, with the third attempt's setting: sign-off's SS and FF
 extraction of release 1.1 and its effective func constraints, the order
-partitions, views, top, and four threads.
+partitions, views, top, and four threads. Its first five tile runs
+(a to e, below) weighed each cell by the kit's Liberty default and left
+the tile at 50.8%; run f, which weighs each cell by sign-off's own
+leakage of it, is release 1.2.
 
 The HVT class
 -------------
@@ -94,11 +97,19 @@ The swap stage
   their class at every level, and at the top so do the cells on paths
   across the partitions' pins, as in the third attempt.
 - The moves are LVT to RVT, LVT to HVT and RVT to HVT.
-- The estimate of standard-cell leakage is the sum of each cell's leakage
-  at TT from the kit's Liberty (``scripts/master_leakage.py``). The aim
-  with its margin is 45% of release 1.1's, since that sum read the third
-  attempt up to 1.9 points over sign-off's figure. It read the fourth 1.8
-  points over at the tile.
+- The estimate of standard-cell leakage takes each cell's leakage at TT
+  from release 1.1's sign-off power run of its level (sign-off's
+  ``power/instances.tsv``), scaled for a swapped cell by the ratio of the
+  kit's Liberty defaults of the new and old masters
+  (``scripts/master_leakage.py``). Sign-off's leakage of a cell depends on
+  its inputs' states: in the tile it ran from 0.37 to 1.07 times the
+  Liberty default (full adders 0.48, scan flip-flops 1.07), so the sum of
+  defaults that runs a to e used read the tile 1.8 points over sign-off's
+  figure and chose its cells by a wrong weight. On run e's 12,794 swaps the
+  new estimate of the swapped cells came within 0.5% of sign-off's figure
+  for them (618.8 against 621.5 nW). The aim with its margin is 48% of
+  release 1.1's. The stage refuses a table whose cell has another master
+  than the database gives it (``make lp-cases``).
 - Passes run at floors over the guard (+35 ps, +36 at the top), each on the
   classes that it moves: +60 ps for LVT and RVT cells, then +30, +15 and 0
   for LVT cells, then +30, +15 and 0 for RVT cells. The first pass takes
@@ -119,12 +130,14 @@ The swap stage
 Level       LVT to LVT to RVT to Undone Setup, stage     Hold, stage    Stage time
             RVT    HVT    HVT           (1.1 to 1.2)     (1.1 to 1.2)
 =========== ====== ====== ====== ====== ================ ============== ==========
-cvb_tile    3,810  1,552  7,432  17     +41.10, +35.00   +13.33, +13.23 1,079 s
-cvb_writer  92     502    17,502 3      +30.39, +30.39   +15.11, +13.44 89 s
-cvb (own)   642    582    7,611  0      +52.59, +50.75   +14.52, +15.60 83 s
+cvb_tile    3,868  1,565  7,469  32     +41.10, +35.01   +13.33, +14.02 2,695 s
+cvb_writer  45     492    17,218 3      +30.39, +30.39   +15.11, +15.51 243 s
+cvb (own)   577    567    7,624  0      +52.59, +52.29   +14.52, +15.60 169 s
 =========== ====== ====== ====== ====== ================ ============== ==========
 
-The writer's three undone swaps mended three slew misses. The writer's
+Stage times are the development build's, where the tile's stage ran
+beside two sign-off runs; alone, the same stage took 1,085 s on the day
+before. The writer's three undone swaps mended three slew misses. The writer's
 stage reads its lockup-latch paths to ``scan_out`` at +30.39 ps, which
 sign-off times at +75 ps and leaves out of its figure. No SLVT cell was
 added, no cell ended below its release 1.1 class (``make
@@ -139,32 +152,37 @@ the order. The writer's and the top's paths mostly lie 100 ps or more over
 the worst, with their RVT cells; the tile's 9,565 LVT cells sit on paths
 within 100 ps of the worst, spread evenly from +41 to +141 ps.
 
-- Writer: the first pass took it to 46.7% by the estimate, and the LVT
-  passes then took 59 cells, 9 of them at the guard. The first RVT pass
-  stopped at the aim, 45.0%, after 320 swaps; the 911 LVT cells left and
-  the RVT cells nearer the guard keep their class.
-- Top: the first pass took 59.6%, the second (LVT cells over +66 ps) 48.4%,
-  and the third stopped at the aim, 45.0%, 99 cells in. The 3,065 cells on
-  the boundary paths, and 724 LVT cells, keep their class.
+- Writer: the first pass, over +95 ps, took 17,758 of its 19,053 cells,
+  and the estimate stood at 43.5%, under the aim with its margin, so no
+  later pass ran. The 968 LVT cells left lie on paths nearer the guard or
+  on the ports' paths (4,108 cells kept for the budgets).
+- Top: the first pass took 60.2%, the second (LVT cells over +66 ps) 48.7%,
+  and the third stopped at the aim, 48.0%, 13 cells in. The 3,065 cells on
+  the boundary paths, and 804 LVT cells, keep their class.
 - Tile, by pass (estimate after each):
 
   ==== ======== ======= ===== ======= ========
   Pass Floor    Moves   Taken Refused Estimate
   ==== ======== ======= ===== ======= ========
-  1    +95 ps   L and R 7,349 5,985   82.1%
-  2    +65 ps   L       2,165 4,347   66.5%
-  3    +50 ps   L       913   4,591   59.2%
-  4    +35 ps   L       620   4,135   54.2%
-  5    +65 ps   R       256   2,005   54.0%
-  6    +50 ps   R       761   3,855   53.5%
-  7    +35 ps   R       1,629 7,537   52.5%
+  1    +95 ps   L and R 7,392 5,942   80.4%
+  2    +65 ps   L       2,232 4,273   63.3%
+  3    +50 ps   L       900   4,527   55.5%
+  4    +35 ps   L       637   4,054   49.8%
+  5    +65 ps   R       288   2,073   49.6%
+  6    +50 ps   R       758   3,880   49.1%
+  7    +35 ps   R       1,609 7,309   48.0%, stopped at the aim
   ==== ======== ======= ===== ======= ========
 
-  The endpoint check took back 17 moves (52.6%). LVT cells go before RVT
-  cells near the guard because an RVT cell saves about a tenth of what an
-  LVT cell saves for the same slack: a first run that moved both classes in
-  every pass took 2,254 RVT to HVT swaps under +95 ps for 266 nW, on paths
-  whose LVT cells then could not move.
+  The endpoint check took back 32 moves in three rounds (25, 6 and 1
+  endpoints broken, then none), and the estimate ended at 48.1%. LVT
+  cells go before RVT cells near the guard because an RVT cell saves about
+  a tenth of what an LVT cell saves for the same slack: a first run that
+  moved both classes in every pass took 2,254 RVT to HVT swaps under
+  +95 ps for 266 nW, on paths whose LVT cells then could not move.
+  Against run e, sign-off's weights made the stage take 64 more LVT scan
+  flip-flops (which leak 1.07 times their default in sign-off, 172 nW
+  saved) and fewer full adders (0.48 times, 82 nW less). The last RVT
+  pass stopped at the aim with 7,309 of its cells refused or not reached.
 
 Tile runs on the way
 ~~~~~~~~~~~~~~~~~~~~
@@ -183,10 +201,16 @@ at +65 ps
 c. as b, RVT passes to the     52.9%    not run    130 moves undone, each back to release 1.1's
 guard                                              class (51.8% before the check)
 d. as c, undo one move at a    51.9%    50.13%,    flat: 69 writer ``cost_data`` budgets 26 to
-time                                    +35.01 ps  36 ps more optimistic than flat
-e. as d, every port path kept  52.6%    50.80%,    flat: 79 writer ``cost_data`` budgets over
-(release 1.2)                           +35.01 ps  25 ps still
+time                                    +35.01 ps  36 ps over, a fault of the check (below)
+e. as d, every port path kept  52.6%    50.80%,    79 such budgets over 25 ps; the Liberty
+                                        +35.01 ps  sum read the tile 1.8 points high
+f. as e, each cell weighed by  48.1%    48.17%,    release 1.2: the aim met with 2 points
+its sign-off leakage, aim                +35.15 ps  of margin; 0 budgets over 25 ps
+less 2 points
 ============================== ======== ========== ============================================
+
+Runs a to e's sign-off figures are from development builds of the day
+before; run f's are from its development build and its release run.
 
 Faults found on the way
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,12 +226,22 @@ Faults found on the way
   ``load_product_high``. Why the pick lands 23 ps off the mean was not
   found.
 - Run d, with the writer's run of the same stage, signed off, but on the
-  flat design 69 of the writer's ``cost_data`` outputs were 26 to 36 ps
+  flat design 69 of the writer's ``cost_data`` outputs read 26 to 36 ps
   more optimistic in their budget than in flat timing (``make
-  check-budgets``; release 1.1: 16.4 ps at most). A port path is judged by
-  each side's budget and again end to end, and its cells had gone to HVT. Run e keeps every cell on a
-  port path at its class, as the top already did, and the miss stayed (79
-  outputs), so the swapped cells were not its cause.
+  check-budgets``; release 1.1: 16.4 ps at most), and 79 in run e, which
+  kept every cell on a port path at its class. The fault was the check's.
+  Port delays count from a register at the mean clock arrival, which the
+  constraints pick when they are read, and over 4,000 of the writer's
+  registers lie within a fraction of a ps of that mean. The check's own
+  timing session picked ``u_output.output_beat[40]``, on the clock leaf of
+  the ``cost_data`` launch registers, where the writer's sign-off had
+  picked ``u_input.data[249]``; the shared leaf gave the check 51.4 ps of
+  clock reconvergence credit on those outputs against 19.8 ps. The check
+  now reads the reference pin from the constraints that each partition's
+  sign-off run wrote, at each corner, and refuses constraints that name
+  more or fewer than one (``tests/cases/effective_two_references.sdc``).
+  With it, releases 1.0, 1.1 and run e of 1.2 pass: 2,088 ports within
+  25 ps of flat.
 - The writer's first run broke nine ``scan_out`` endpoints by 0.2 ps and
   could not mend them: their output delay counts from a reference register
   whose clock arrival moved with the load of swapped registers on its net,
@@ -234,22 +268,26 @@ Level       Setup (ps)   Hold (ps)    Endpoints    Insertion delay  Clock skew (
                                       1.1 / 3 / 4  4
 =========== ============ ============ ============ ================ ================ ================
 cvb_tile    41.11 /      13.32 /      7 / 189 /    241.6 / 241.5 /  27.6 / 27.6 /    21.9 / 21.9 /
-            35.08 /      13.32 /      317 of 5,988 241.4            27.7             22.0
-            35.01        13.23
-cvb_writer  45.71 /      15.10 /      3 / 41 / 5   352.9 / 352.9 /  46.4 / 46.4 /    26.6 / 26.6 /
+            35.08 /      13.32 /      320 of 5,988 241.4            27.7             22.1
+            35.15        14.02
+cvb_writer  45.71 /      15.10 /      3 / 41 / 3   352.9 / 352.9 /  46.4 / 46.4 /    26.6 / 26.6 /
             36.16 /      15.10 /      of 10,822    352.6            46.0             27.0
-            36.05        13.44
-cvb (own)   54.02 /      14.52 /      3 / 46 / 32  443.8 / 443.8 /  41.2 / 41.2 /    30.0 / 30.0 /
+            45.88        15.51
+cvb (own)   54.02 /      14.52 /      3 / 46 / 5   443.8 / 443.8 /  41.2 / 41.2 /    30.0 / 30.0 /
             35.27 /      15.80 /      of 5,413     443.6            41.2             30.2
-            50.01        15.60
+            52.69        15.60
 =========== ============ ============ ============ ================ ================ ================
 
-The writer and the top, which stopped at the aim, keep 5 and 32 endpoints
-within 5 ps of their worst (3 each in release 1.1). The tile, which misses
-the aim, spent its slack to the guard and has a higher wall than the third
-attempt's: 317 endpoints within 5 ps. Registers changed class at every
-level, yet sign-off's insertion delay, clock skew and port skew moved by
-at most 0.4 ps.
+The fourth attempt's column is run f. The writer and the top, which
+stopped at the aim with slack to spare, keep 3 and 5 endpoints within
+5 ps of their worst (3 each in release 1.1; run e had 5 and 32), and the
+writer's worst setup moved from +45.71 to +45.88 ps. The tile, which
+needs its near-critical LVT cells to reach the aim, spent its slack to
+the guard: 320 endpoints within 5 ps (run e 317, the third attempt 189),
+and 470 within 10 ps. That wall is the price of the tile's aim; it leaves
+the tile no slack for a later ECO on those paths. Registers changed class
+at every level, yet sign-off's insertion delay, clock skew and port skew
+moved by at most 0.4 ps.
 
 Leakage
 -------
@@ -258,18 +296,21 @@ Sign-off's standard-cell leakage is its ``leakage_power_mw`` at TT less the
 SRAMs': 2.0624 mW for the writer's 16 cost SRAMs and 0.7734 mW for the
 top's 6 line SRAMs; the partitions add nothing to the top's figure.
 
-=========== ================ ================ ================
-Level       Release 1.1 (uW) Attempt 3 (uW)   Attempt 4 (uW)
-=========== ================ ================ ================
-cvb_tile    11.656           6.379 (54.7%)    5.921 (50.8%)
-cvb_writer  5.697            3.325 (58.4%)    2.398 (42.1%)
-cvb (own)   4.416            2.673 (60.5%)    2.073 (46.9%)
-whole block 56.737           31.51 (55.5%)    28.157 (49.6%)
-=========== ================ ================ ================
+=========== ================ ================ ================ ================
+Level       Release 1.1 (uW) Attempt 3 (uW)   Attempt 4, run e Attempt 4, run f
+                                              (uW)             (release 1.2, uW)
+=========== ================ ================ ================ ================
+cvb_tile    11.656           6.379 (54.7%)    5.921 (50.8%)    5.615 (48.2%)
+cvb_writer  5.697            3.325 (58.4%)    2.398 (42.1%)    2.488 (43.7%)
+cvb (own)   4.416            2.673 (60.5%)    2.073 (46.9%)    2.124 (48.1%)
+whole block 56.737           31.51 (55.5%)    28.157 (49.6%)   27.072 (47.7%)
+=========== ================ ================ ================ ================
 
 The whole block is four tiles, the writer and the top's own cells. By
-sign-off's figures it is under half of release 1.1's, at 49.6%; the aim
-holds at each level as well, and the tile misses there.
+sign-off's figures every level and the whole block are under half of
+release 1.1's. Run f spends less at the writer and the top than run e did,
+since each now stops at 48% by an estimate that reads sign-off's figure
+closely, and more at the tile, which reaches the aim.
 
 Cells by threshold class and group, from the kit's Liberty at TT and at SS,
 100 C (``make leakage-table``, ``scripts/leakage_table.py``; the clock tree
@@ -285,37 +326,37 @@ counts every driver of a clock net and every clock gate):
    cvb_tile   1.1     RVT   logic         9,705   1.2410  16.9515
    cvb_tile   1.1     LVT   registers       398   1.1736  11.4023
    cvb_tile   1.1     LVT   logic         9,167  13.1944 127.4880
-   cvb_tile   1.2     HVT   registers       838   0.0539   0.6725
-   cvb_tile   1.2     HVT   logic         8,146   0.2272   2.8899
+   cvb_tile   1.2     HVT   registers       922   0.0593   0.7405
+   cvb_tile   1.2     HVT   logic         8,112   0.2258   2.8693
    cvb_tile   1.2     RVT   clock tree      422   0.1860   2.5794
-   cvb_tile   1.2     RVT   registers     1,871   0.5234   7.1851
-   cvb_tile   1.2     RVT   logic         6,766   0.9998  13.5940
-   cvb_tile   1.2     LVT   registers       243   0.7483   7.2680
-   cvb_tile   1.2     LVT   logic         3,960   5.9343  57.4621
+   cvb_tile   1.2     RVT   registers     1,851   0.5186   7.1186
+   cvb_tile   1.2     RVT   logic         6,807   0.9986  13.5798
+   cvb_tile   1.2     LVT   registers       179   0.5715   5.5502
+   cvb_tile   1.2     LVT   logic         3,953   6.0101  58.2131
    cvb_writer 1.1     RVT   clock tree      353   0.2115   2.9248
    cvb_writer 1.1     RVT   registers     4,234   1.1855  16.2724
    cvb_writer 1.1     RVT   logic        17,427   2.3872  32.7297
    cvb_writer 1.1     LVT   registers        80   0.2685   2.6043
    cvb_writer 1.1     LVT   logic         1,425   3.0584  29.4374
-   cvb_writer 1.2     HVT   registers     3,401   0.2222   2.7786
-   cvb_writer 1.2     HVT   logic        14,603   0.4641   6.0408
+   cvb_writer 1.2     HVT   registers     3,405   0.2225   2.7817
+   cvb_writer 1.2     HVT   logic        14,305   0.4526   5.8920
    cvb_writer 1.2     RVT   clock tree      353   0.2115   2.9248
-   cvb_writer 1.2     RVT   registers       848   0.2447   3.3593
-   cvb_writer 1.2     RVT   logic         3,403   0.4763   6.5323
+   cvb_writer 1.2     RVT   registers       844   0.2436   3.3445
+   cvb_writer 1.2     RVT   logic         3,644   0.5172   7.0932
    cvb_writer 1.2     LVT   registers        65   0.1998   1.9377
-   cvb_writer 1.2     LVT   logic           846   1.3815  13.3350
+   cvb_writer 1.2     LVT   logic           903   1.4736  14.2318
    cvb        1.1     RVT   clock tree      240   0.1054   1.4579
    cvb        1.1     RVT   registers     1,444   0.4245   5.8269
    cvb        1.1     RVT   logic        10,862   1.7040  23.4756
    cvb        1.1     LVT   registers        22   0.0722   0.7012
    cvb        1.1     LVT   logic         1,926   3.5458  34.0454
-   cvb        1.2     HVT   registers       803   0.0535   0.6702
-   cvb        1.2     HVT   logic         7,390   0.2547   3.4019
+   cvb        1.2     HVT   registers       814   0.0544   0.6816
+   cvb        1.2     HVT   logic         7,377   0.2538   3.3876
    cvb        1.2     RVT   clock tree      240   0.1054   1.4579
-   cvb        1.2     RVT   registers       654   0.2006   2.7536
-   cvb        1.2     RVT   logic         4,683   0.7683  10.5927
-   cvb        1.2     LVT   registers         9   0.0260   0.2522
-   cvb        1.2     LVT   logic           715   1.2238  11.6839
+   cvb        1.2     RVT   registers       646   0.1976   2.7127
+   cvb        1.2     RVT   logic         4,613   0.7562  10.4285
+   cvb        1.2     LVT   registers         6   0.0171   0.1665
+   cvb        1.2     LVT   logic           798   1.3893  13.2743
    ========== ======= ===== ========== ======== ======== ========
 
 HVT is the kit's ``_ASAP7_75t_SRAM`` class. No level has an SLVT cell in
@@ -333,40 +374,49 @@ and stands for SS too:
    ==================== ======== ======== ======== ========
    Part (uW)            1.1 TT   1.1 SS   1.2 TT   1.2 SS
    ==================== ======== ======== ======== ========
-   four tiles              66.02   672.60    34.69   366.60
-   writer                   7.11    83.97     3.20    36.91
-   top's own cells          5.85    65.51     2.63    30.81
-   standard cells          78.98   822.07    40.52   434.32
+   four tiles              66.02   672.60    34.28   362.60
+   writer                   7.11    83.97     3.32    38.21
+   top's own cells          5.85    65.51     2.77    32.11
+   standard cells          78.98   822.07    40.38   432.92
    22 SRAMs (estimate)   2835.80  2835.80  2835.80  2835.80
-   block                 2914.78  3657.87  2876.32  3270.12
+   block                 2914.78  3657.87  2876.18  3268.72
    ==================== ======== ======== ======== ========
 
 The SRAMs hold 97% of the block's leakage at TT by this model, so the
 recovery reaches only the standard cells' 2.7% of it (22.5% at SS); release
-1.2 takes the standard cells from 78.98 to 40.52 uW at TT (51.3%) and from
-822.1 to 434.3 uW at SS (52.8%).
+1.2 takes the standard cells from 78.98 to 40.38 uW at TT (51.1%) and from
+822.1 to 432.9 uW at SS (52.7%). By the kit's Liberty defaults the block
+stays over half; by sign-off's state-dependent figures, which the aim is
+judged by, it is under (above).
 
 The aim at the tile
 -------------------
 
-The tile's best figure within the margin policy is run e's, 0.0059214 mW
-(50.8%); run d's 50.13% came with the cells on the ports' paths swapped. 4,203 LVT
-cells keep their class, 6.68 of the 8.67 uW that the kit's Liberty gives
-the tile at TT. 4,139 of them are cells that the stage may swap: 1,228
-full adders (2.47 uW), 375 AO32, 504 inverters and 217 scan flip-flops
-(0.68 uW), the multipliers' and adders' cells of the cost datapath; the
-rest lie on the ports' paths. In release 1.1 their paths stood 6 to 135 ps
-over the guard; in release 1.2's profile (``make
-lp-profile-cvb_tile-1.2``) 3,142 LVT cells lie on paths within 5 ps of the
-worst setup slack and 3,788 within 10 ps. An RVT step on any of them puts
-a path under +35 ps.
+Run f meets the aim at the tile: 0.0056151 mW, 48.2% of release 1.1's,
+with setup at +35.15 ps. The cells that keep a lower class, and the paths
+that hold them:
+
+- 4,132 LVT cells keep their class. In sign-off's power run they leak
+  4,085 of the tile's 5,615 nW: 1,372 full adders 1,295 nW, 179 scan
+  flip-flops 606 nW, 412 AO32 284 nW and 582 inverters 234 nW, the
+  multipliers' and adders' cells of the cost datapath, and the cells on
+  the ports' paths, which keep their class for the budgets.
+- In release 1.2's profile (``make lp-profile-cvb_tile-1.2``, the stage's
+  timing with sign-off's extraction), 3,143 LVT cells lie on paths within
+  5 ps of the worst setup slack and 3,804 within 10 ps; 366 endpoints lie
+  within 5 ps there. An RVT step on such a cell puts its path under the
+  +35 ps guard.
+- The stage stopped at the aim with its margin, so it took no more of
+  them than the aim needed: the last RVT pass ended with 7,309 cells
+  refused or not reached.
 
 .. image:: pictures/cvb_tile_lp_vt.png
 
 ``runs/pictures/cvb_tile_lp_vt.png`` (``make picture-lp-cvb_tile``): the
-routed tile of release 1.2, HVT, RVT and LVT cells in their own colours,
-with the 403 LVT cells outlined whose release 1.1 slack stood within 20 ps
-of the guard. They run in chains along the cost datapath's adders.
+routed tile of release 1.2 in the four classes' colours (HVT 9,034, RVT
+9,080, LVT 4,132, SLVT 0), with the 410 LVT cells outlined whose release
+1.1 slack stood within 20 ps of the guard. They run in chains along the
+cost datapath's adders.
 
 Sign-off of release 1.2
 -----------------------
@@ -375,59 +425,47 @@ Sign-off of release 1.2
 keep their frozen settings: start from release 1.1's routed DEF, keep
 ports, logic, clock tree, placement, pins, pin order and outline, with M1
 to M9 and V0 to V8 frozen. Goals: no cell added, removed or moved, no net
-rerouted, cells resized at most the stage's swaps (12,794, 18,096 and
-8,835), and the leakage aim. Whole runs with ``--record``:
+rerouted, cells resized at most the stage's swaps (12,902, 17,755 and
+8,768, which each comment states), and the leakage aim. The development
+build of ``3dbdcb3`` ran each level's whole sign-off with ``--record``,
+which wrote the levels' rows of ``runs/signoff.csv``:
 
 .. code-block:: none
 
-   cvb_tile_lp: setup_slack_ns=0.035013 hold_slack_ns=0.013225 std_cell_leakage_mw=0.0059214
-   OPEN  goals        6 of 7 items passed   fail std_cell_leakage_mw: 0.0059214 (at most 0.005828)
-   SIGNOFF OPEN cvb_tile_lp (not signed off): 28 passed; open: goals
+   cvb_tile_lp: setup_slack_ns=0.035146 hold_slack_ns=0.014018 std_cell_leakage_mw=0.0056151
+   SIGNOFF PASS cvb_tile_lp: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
 
-   cvb_writer_lp: setup_slack_ns=0.03605 hold_slack_ns=0.013439 std_cell_leakage_mw=0.0023983
+   cvb_writer_lp: setup_slack_ns=0.045884 hold_slack_ns=0.015505 std_cell_leakage_mw=0.0024877
    SIGNOFF PASS cvb_writer_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-   cvb_lp: setup_slack_ns=0.050012 hold_slack_ns=0.015604 std_cell_leakage_mw=0.0020726
-   OPEN  levels       1 of 2 items passed   fail cvb_tile: build/signoff/cvb_tile_lp/report.json says OPEN
-   SIGNOFF OPEN cvb_lp (not signed off): 29 passed; open: levels
+   cvb_lp: setup_slack_ns=0.052686 hold_slack_ns=0.015604 std_cell_leakage_mw=0.0021238
+   SIGNOFF PASS cvb_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Each run's frozen check passed its 25 items, and the goals on cells added,
-removed and moved, nets rerouted and cells resized passed at every level.
-The tile's run read the pending row of run d, whose figure it renewed.
+Each run's frozen check passed its 25 items, the lock check its 2, and the
+goals (7, 7 and 9 items) passed at every level. ``signoff/pending`` is
+empty. The release run's verdicts, at the release bars and with the
+record check comparing these rows, are in ``runs/release-1.2.rst``.
 
 Checks on the flat routed design
 --------------------------------
 
 ``make -k checks check-cases CHECK_RELEASE=1.2``, on the three sign-off
-runs' netlists and extraction:
+runs' netlists and extraction, in the development build of ``3dbdcb3``:
 
 .. code-block:: none
 
-   flat func slow: setup 35.0 ps (0 failing), hold 25.0 ps (0 failing)
-   flat func fast: setup 158.6 ps (0 failing), hold 13.2 ps (0 failing)
-   budget correlation: FAIL, 79 of 2088 port checks more optimistic than flat by over 25 ps
+   flat func slow: setup 35.0 ps (0 failing), hold 25.0 ps (0 failing), 0 nets without parasitics, routed, propagated clocks
+   flat func fast: setup 158.6 ps (0 failing), hold 14.0 ps (0 failing), 0 nets without parasitics, routed, propagated clocks
+   budget correlation: PASS, 2088 ports within 25 ps of flat, 24 ports unused in the top
    LATENCY 14 cycles: 12064 words
-   SHIFT: 16 chains, 0 errors
-   RESET control outputs known from cycle 4, 0 unknown samples after cycle 4
-   design figures: PASS, 25 figures met (SLVT 0% at every level, tile utilization 59.8%)
+   scan shift: 16 chains shifted through every level
+   RESET control outputs known from cycle 4, 0 unknown samples after cycle 4, 1 strips out
+   design figures: PASS, 25 figures met
 
 Every bad case of the checks was refused. Flat setup is +35.0 ps against
-the policy's +30 (release 1.1: +36.9, third attempt: +30.1).
-
-The budget correlation fails, so the margin policy is **not met**: 79 of
-the writer's ``cost_data`` outputs read 26.3 to 42.3 ps better in the
-writer's own sign-off, against its output budget, than in flat timing
-(worst ``u_writer/cost_data[31]``); release 1.1 and the third attempt had
-16.4 ps at most. Run e keeps every cell on the writer's and the top's paths
-to those ports at its release 1.1 class, so the paths themselves did not
-change. The flat check times the top's ports from the register that the
-constraints pick near the mean clock arrival (``at_mean_arrival``), and
-the top's sign-off picked ``u_parser.g_beat[1].beat_q[41]`` in this run
-against ``u_sequencer.g_half[1].record_q[80]`` in releases 1.1 and 1.2's
-third attempt; a later pick moves every output's required time earlier.
-That the same shift explains the flat figure was not shown: a probe of the
-flat session's pick printed nothing and was not repeated. The row stands
-in ``signoff/pending`` as ``budgets-1.2``.
+the policy's +30 (release 1.1: +36.9, third attempt: +30.1), and the most
+optimistic budget is the writer's ``cost_data`` at 12.8 ps over flat
+(limit 25). SLVT is 0% at every level and the tile's utilization 59.8%.
 
 Views and GDS against release 1.1
 ---------------------------------
@@ -442,26 +480,31 @@ Views and GDS against release 1.1
 
   .. code-block:: none
 
-     cvb_tile:   12794 swapped to a higher threshold class (L->R 3810, L->HVT 1552, R->HVT 7432), 0 cells with other changes
-     cvb_writer: 18096 swapped to a higher threshold class (L->R 92, L->HVT 502, R->HVT 17502), 0 cells with other changes
-     cvb:        39725 swapped to a higher threshold class (L->R 4544, L->HVT 2636, R->HVT 32545), 0 cells with other changes
+     cvb_tile:   12902 swapped to a higher threshold class (L->R 3868, L->HVT 1565, R->HVT 7469), 0 cells with other changes
+     cvb_writer: 17755 swapped to a higher threshold class (L->R 45, L->HVT 492, R->HVT 17218), 0 cells with other changes
+     cvb:        39425 swapped to a higher threshold class (L->R 4490, L->HVT 2624, R->HVT 32311), 0 cells with other changes
 
-  The top's count holds its own 8,835 and the partitions'. ``make
+  The top's count holds its own 8,768 and the partitions' 12,902 and
+  17,755, each partition's GDS once. ``make
   gds-implant-diff-cases`` shows it refusing a moved M2 wire, an LVT
   reference made SLVT, an RVT reference made LVT and HVT references made
   RVT or LVT.
-- Hand-off: ``make handoff HANDOFF_RELEASE=1.2`` is refused at its
-  sources, since the tile's and the top's sign-off runs say OPEN.
+- Hand-off: ``make handoff HANDOFF_RELEASE=1.2``: builds in the development build (76 files, 551 MB, 173 s), and ``make handoff-compare handoff-compare-cases`` passes: each level's LEF equals release 1.1's byte for byte, and its GDS differs from release 1.1's only on the implants.
 
 What was not done
 -----------------
 
-- The tile's aim, by 0.8 points; it stays open in ``signoff/pending``.
-  Release 1.2 is therefore not signed off, has no tag and no hand-off.
 - A change of cell size, or of the clock tree, which the release does not
   allow.
-- Tile runs b and c were judged by the stage's estimate only.
-- The budget correlation of the flat design (79 writer outputs over 25
-  ps); its cause is not shown.
-- A release run of this attempt: the development build ended too late for
-  one. The lock check in a release run therefore stays unshown.
+- Tile runs b and c were judged by the stage's estimate only; runs a to e
+  were not repeated with the fixed budget check, but for run e, which
+  passed it.
+- The tile's wall of 320 endpoints within 5 ps of its worst setup slack
+  was not lowered: fewer near-critical LVT cells would leave the tile over
+  the aim's 48% estimate.
+- Sign-off's leakage of a cell depends on its inputs' states in sign-off's
+  power run; the stage weighs each cell by release 1.1's figure, and a
+  swapped cell's by the ratio of Liberty defaults, so its estimate of a
+  swap is not sign-off's own (0.5% apart on run e's swaps).
+- Why sign-off's pick of the ports' reference register landed 23 ps off
+  the mean clock arrival in tile run a was not found.

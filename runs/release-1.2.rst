@@ -3,10 +3,13 @@ Release 1.2
 
 Release 1.2 is release 1.1 with standard-cell leakage recovered by swapping
 cells to higher threshold classes on release 1.1's routed databases
-(``runs/leakage-recovery.rst``). Its fourth attempt, with the kit's HVT
-class (``f499fe6``), had no release run: its development build ended too
-late for one, so the lock check in a release run stays unshown. The run
-below is the release run of the third attempt, LVT to RVT only.
+(``runs/leakage-recovery.rst``). The fourth attempt's release run, the
+clean ``make signoff SIGNOFF_FLAGS=--release`` of ``a28027b`` in a fresh
+clone beside the working checkout, where sign-off finds the locked files,
+started at 2026-12-23 08:16:01 UTC and had not ended when this record
+landed. By then it had given ``SIGNOFF PASS`` for release 1.0's three
+levels with the lock check run. The run below is the release run of the
+third attempt, LVT to RVT only.
 
 That run rebuilt releases 1.0 and 1.1 and then release 1.2 from an empty
 build folder. Every level of releases 1.0 and 1.1 gave ``SIGNOFF PASS``

@@ -23,7 +23,9 @@ sign-off's extraction and effective constraints of release 1.1 from
 ``73d6dc3`` on (third attempt; the writer's +30.4 ps is its lockup-latch
 paths to ``scan_out``, which sign-off leaves out of its figure). The rows
 of the fourth attempt, with the HVT class, are tile runs a and d of the
-record, whose settings were not committed, and ``f499fe6``.
+record, whose settings were not committed, ``f499fe6`` (run e) and
+``3dbdcb3`` (run f, release 1.2, whose sign-off rows are its development
+build's with ``--record``).
 
 ============= ========= ============= ========= ========== ====== ======== ===== ==========
 Level         Commit    Stage         WNS ps    TNS ps     Hold   Overflow DRC   Area um2
@@ -107,4 +109,10 @@ cvb_writer_lp f499fe6   Vt swap       +30.4     0          +13.4  n/a      n/a  
 cvb_writer_lp f499fe6   sign-off      +36.1     0          +13.4  n/a      0     n/a
 cvb_lp        f499fe6   Vt swap       +50.8     0          +15.6  n/a      n/a   n/a
 cvb_lp        f499fe6   sign-off      +50.0     0          +15.6  n/a      0     1,714
+cvb_tile_lp   3dbdcb3   Vt swap       +35.0     0          +14.0  n/a      n/a   3,232
+cvb_tile_lp   3dbdcb3   sign-off      +35.1     0          +14.0  n/a      0     3,232
+cvb_writer_lp 3dbdcb3   Vt swap       +30.4     0          +15.5  n/a      n/a   n/a
+cvb_writer_lp 3dbdcb3   sign-off      +45.9     0          +15.5  n/a      0     n/a
+cvb_lp        3dbdcb3   Vt swap       +52.3     0          +15.6  n/a      n/a   n/a
+cvb_lp        3dbdcb3   sign-off      +52.7     0          +15.6  n/a      0     1,714
 ============= ========= ============= ========= ========== ====== ======== ===== ==========
