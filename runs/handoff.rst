@@ -170,4 +170,4 @@ their sign-off runs, and ``make handoff-compare handoff-compare-cases``
 compares it with release 1.1: each level's LEF must equal release 1.1's
 view byte for byte, and its GDS must differ from release 1.1's only on the
 threshold implants (``scripts/gds_implant_diff.py``); a LEF with a changed
-size is refused. In the development build of ``3dbdcb3`` it held 76 files, 551 MB, and took 173 s; the comparison passed at all three levels (tile 12,902, writer 17,755 and top 39,425 references swapped, none with another change).
+size is refused. In the clone of the release run of ``a28027b`` (``runs/release-1.2.rst``) it held 76 files, 551 MB, and took 177 s, as in the development build of ``3dbdcb3``; the comparison passed at all three levels (tile 12,902, writer 17,755 and top 39,425 references swapped, none with another change).

@@ -10,14 +10,15 @@ wire changes; only the threshold implant and the master name differ.
 Clock-tree cells and clock gates keep their masters. Releases 1.0 and 1.1
 are unchanged.
 
-**Status: every level gives SIGNOFF PASS in the development build; the
-release run had not ended when this landed.** Release 1.2 meets its
+**Status: signed off.** The release run of ``a28027b`` gave ``SIGNOFF
+PASS`` at every level of releases 1.0, 1.1 and 1.2, the lock check
+included, and every project check passed (``runs/release-1.2.rst``); tag
+``v1.2`` marks that commit. Release 1.2 meets its
 leakage aim at every level by sign-off's figures and keeps every margin
 of its policy: the tile 48.2% of release 1.1's standard-cell leakage at
 TT, the writer 43.7%, the top's own cells 48.1% and the whole block 47.7%.
-The release run of ``a28027b`` (``make signoff SIGNOFF_FLAGS=--release``
-in a fresh clone where sign-off finds the locked files) was still running
-when these records landed, so release 1.2 has no tag yet.
+The release run's swaps, sign-off figures, check lines, endpoint margins,
+leakage tables and picture equal the development build's below.
 
 Figures below come from the development build of ``3dbdcb3`` on
 2026-12-23, which rebuilt release 1.0's layouts, release 1.1 and its
@@ -489,7 +490,11 @@ Views and GDS against release 1.1
   gds-implant-diff-cases`` shows it refusing a moved M2 wire, an LVT
   reference made SLVT, an RVT reference made LVT and HVT references made
   RVT or LVT.
-- Hand-off: ``make handoff HANDOFF_RELEASE=1.2``: builds in the development build (76 files, 551 MB, 173 s), and ``make handoff-compare handoff-compare-cases`` passes: each level's LEF equals release 1.1's byte for byte, and its GDS differs from release 1.1's only on the implants.
+- Hand-off: ``make handoff HANDOFF_RELEASE=1.2`` builds in the release
+  run's clone (76 files, 551 MB, 177 s), as in the development build, and
+  ``make handoff-compare handoff-compare-cases`` passes: each level's LEF
+  equals release 1.1's byte for byte, and its GDS differs from release
+  1.1's only on the implants.
 
 What was not done
 -----------------
