@@ -150,9 +150,9 @@ each partition. When ``rst_n`` is sampled low in cycle ``c``, the top's
 registers take their reset values at the end of ``c+1`` and every partition
 register at the end of ``c+3``, so the whole block is reset from cycle
 ``c+4``. No transfer is accepted in reset. ``feat_ready`` is low from
-``c+1`` and ``cost_valid`` from ``c+3`` until the reset ends, and
-``feat_ready`` rises within 8 cycles after ``rst_n`` is sampled high again.
-The configuration returns to its reset values, so a configuration packet
+``c+1`` and ``cost_valid`` from ``c+3`` until the reset ends. The cycle in
+which ``feat_ready`` rises after a reset is given once, in the interface
+manual, section "Reset" of the top level. The configuration returns to its reset values, so a configuration packet
 should precede the first left packet after a reset. ``make check-reset``
 found no control output unknown from cycle 4 of a reset from unknown
 values in the release run (RTL of ``08847b3``, which ``fa0c75f`` still

@@ -94,16 +94,17 @@ Pixel beats. A pixel is 32 signed 8-bit channels in four beats. Beat ``j``
 (0 to 3) carries channels ``8j`` to ``8j+7``, channel ``8j+i`` in bits
 ``8i+7:8i``. Channel group ``g`` is channels ``4g`` to ``4g+3``.
 
-Left packet. The header is accepted only when a left buffer half is free. It
-copies the pending configuration into the half's configuration set, and
-pixels ``0`` to ``W-1`` of the payload become the strip's pixels. Pixels from
+Left packet. While no left buffer half is free, the header and at most one
+further beat are accepted, and ``feat_ready`` then stays low until a half is
+free. The header copies the pending configuration into the half's
+configuration set, and pixels ``0`` to ``W-1`` of the payload become the strip's pixels. Pixels from
 ``W`` on are consumed and dropped, and when ``N < W`` the missing pixels read
 as zero. The strip's first column ``xs`` is 0 when ``row_start`` is set and
 otherwise the previous strip's ``xs`` plus that strip's width. A reset also starts
 a row. Until the first left header with ``row_start``, column 0 is the first
 right pixel after the reset, and the first strip's ``xs`` is 0. The
 ``row_start`` bit of other packet types is ignored. A left packet is complete
-at its last payload beat.
+at its last payload beat, or at its header when its length is 0.
 
 Right packet. Each pixel is appended to the right ring as the next right
 pixel of the current row. A right pixel is written only into a ring slot that
@@ -150,8 +151,8 @@ in the order in which their left packets arrived.
 Timing seen at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below hold at ``UNITS = 16`` with no back-pressure and are what
-the testbench measures.
+The figures below hold at every ``UNITS`` value with no back-pressure and are
+what the testbench measures.
 
 ==================================== =========================================
 Item                                 Value
@@ -166,13 +167,14 @@ last bank write to first beat        4 cycles
 ==================================== =========================================
 
 The trigger of a strip is the accepted input beat that completes the last of
-its inputs: its last left pixel, or the last right pixel that it needs
-(column ``xs + W - 1 - offset``), whichever comes later. For a strip that
+its inputs: the last payload beat of its left packet, or the last right
+pixel that it needs (column ``xs + W - 1 - offset``), whichever comes later. For a strip that
 starts with the block idle and ``cost_ready`` high, the strip's first output
 beat is therefore seen ``16 * (D - 1 + W) + L + 4`` cycles after the trigger
 (the first line read 3 cycles after it, the last read ``16 * (D - 1 + W) - 2``
 cycles after the first, the last bank write ``L - 1`` cycles after that, and
-the first beat 4 cycles after the write).
+the first beat 4 cycles after the write): 1,794 cycles at ``UNITS = 12`` and
+2,050 at 16 for ``W = 64``, and 2,098 at 20 for ``W = 51``.
 
 Reset
 ~~~~~
@@ -191,11 +193,11 @@ low)                                 and it is dropped with the rest
 ``c+1``, ``c+2``                     an output beat may still move, and the
                                      strip that it belongs to is cut short
 ``c+3`` until the reset ends         ``cost_valid`` is low
-``rst_n`` high again                 ``feat_ready`` stays low until every level
-                                     is out of reset, and rises within 8
-                                     cycles after ``rst_n`` is first sampled
-                                     high. ``cost_valid`` stays low until a
-                                     strip loaded after the reset is finished
+``rst_n`` high again                 ``feat_ready`` rises in cycle ``h+4``,
+                                     where ``h`` is the first cycle in which
+                                     ``rst_n`` is sampled high.
+                                     ``cost_valid`` stays low until a strip
+                                     loaded after the reset is finished
 ==================================== =========================================
 
 A beat held on ``feat_*`` across the end of the reset is accepted once, when
@@ -341,10 +343,13 @@ Configuration packet at any time                Accepted. It replaces the pendin
                                                 which takes effect at the next left header.
                                                 When several packets precede one left header,
                                                 the last one counts.
-Left header while both left halves are in use   Held by ``feat_ready`` until the running strip's
-                                                last line read.
+Left header while both left halves are in use   The header and at most one further beat are
+                                                accepted. ``feat_ready`` is then low until two
+                                                cycles after the running strip's last line read.
 Right pixel whose slot a live strip still needs Held by ``feat_ready`` until no live strip needs
-                                                the slot.
+                                                the slot. ``feat_ready`` rises three cycles after
+                                                the last line read that frees the slot, when
+                                                ``stall`` does not hold the top.
 Read and write of one line SRAM in a cycle      Cannot happen. Reads are issued only in the
                                                 first cycle of a step that is not held, and
                                                 writes only in cycles with no read of that SRAM.
@@ -358,3 +363,8 @@ Writer's record replaced while its half is      Cannot happen. The record is cop
 being read                                      next strip of that half is complete, which needs
                                                 the half to be free.
 =============================================== ================================================
+
+Outside reset, ``feat_ready`` is low only in the held cases of this table and
+while ``stall`` holds the top. While the tiles are held, a line SRAM that holds
+read data is not written, so a pixel for that SRAM waits in the holding
+register.

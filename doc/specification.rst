@@ -110,8 +110,8 @@ right ring          4       slot = right sequence number mod 256, SRAM =
                             slot bits 7:6, address = slot bits 5:0
 =================== ======= ==================================================
 
-Right pixels are numbered by a running sequence count ``rc`` of pixels
-written since reset. A row's column ``c`` has sequence number
+Right pixels are numbered by a running sequence count ``rc`` of right pixels
+received since reset. A row's column ``c`` has sequence number
 ``rowbase + c``, where ``rowbase`` is the value of ``rc`` when the row's first
 left header (``row_start``) was accepted. The ring is addressed by pixel, not
 by segment, so narrow strips pack into it without gaps.
@@ -120,8 +120,9 @@ A strip is live from its left header until its last line read. A live strip
 needs the sequence numbers from ``f = rowbase + max(0, xs - O - (D-1))``
 upward. The right pixel with sequence number ``rc`` overwrites ``rc - 256``,
 and it is written only when ``rc - 256 < f`` for every live strip. Comparisons
-are taken modulo the width of the count, which is wide enough for the largest
-span (under 1,024).
+are taken modulo the width of the count. The count is 11 bits wide, and
+differences are taken in -1,024 .. 1,023. A stream in which a live strip's
+first needed pixel lies further from the count is not supported.
 
 Offset range. The right segment of strip ``k-1`` writes up to column
 ``xs(k) - 1`` before strip ``k`` is live. Strip ``k`` needs columns from
