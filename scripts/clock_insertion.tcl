@@ -17,6 +17,7 @@ foreach {instance module} {u_tile0 cvb_tile u_tile1 cvb_tile u_tile2 cvb_tile u_
 }
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints cvb_func.sdc]
+read_sdc [file join [file dirname [info script]] .. constraints cvb_flat.sdc]
 set_propagated_clock [all_clocks]
 
 # rising-edge arrival from the clk port at every register and SRAM clock pin

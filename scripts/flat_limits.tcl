@@ -19,6 +19,7 @@ foreach {instance module} {u_tile0 cvb_tile u_tile1 cvb_tile u_tile2 cvb_tile u_
 }
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints cvb_$mode.sdc]
+read_sdc [file join [file dirname [info script]] .. constraints cvb_flat.sdc]
 set_propagated_clock [all_clocks]
 
 if { [info exists ::env(CHECK_SDC)] } {

@@ -31,6 +31,7 @@ if { $routed } {
   set ::clock_tree_built 1
 }
 read_sdc [file join [file dirname [info script]] .. constraints cvb_$mode.sdc]
+read_sdc [file join [file dirname [info script]] .. constraints cvb_flat.sdc]
 if { $routed } {
   set_propagated_clock [all_clocks]
 }

@@ -16,6 +16,7 @@ foreach vt {LVT RVT SLVT SRAM} {
   }
 }
 
-# the SRAMs have a typical view only, derated in the constraints
+# the SRAMs have a typical view only: each level's constraints derate its own
+# SRAMs, and constraints/cvb_flat.sdc those of every level in a flat run
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
