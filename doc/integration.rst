@@ -138,7 +138,10 @@ in
 the derivation in its constraints. The flat timing across the levels meets
 every path, with setup +36.2 ps at SS and hold +13.3 ps at FF in function
 mode, setup +4,367.7 ps and hold +13.3 ps in shift mode, with no slew or
-capacitance violation (``make check-flat-timing`` in the release run and the
+capacitance violation. These are timed with the sign-off settings, every
+SRAM of every level derated 10% as the specification gives
+(``make check-flat-timing`` at ``6902825`` on the layouts of the clean
+release run of ``225f266``, ``runs/flat-sram-derate.rst``, and the
 hand-off's limits report).
 
 Reset

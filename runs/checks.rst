@@ -6,7 +6,10 @@ has a target in ``scripts/checks.mk`` (``make checks`` runs them all,
 ``make check-cases`` runs the bad inputs) and exits non-zero on a miss and
 on any input that it cannot read. They last ran at the end of the clean
 release run of ``fa0c75f`` (``runs/make-signoff.rst``), with every level's
-netlist and parasitics from its whole sign-off run in that run.
+netlist and parasitics from its whole sign-off run in that run. Flat timing
+and the budget correlation of every release ran again at ``6902825``, with
+every SRAM derated as below, on the layouts of the clean release run of
+``225f266``, and gave the figures below (``runs/flat-sram-derate.rst``).
 
 Method
 ------
@@ -17,7 +20,9 @@ Check               How it is measured
 flat timing         every level's netlist linked with its hierarchy, each
                     partition's SPEF read under its instance, both modes at the
                     slow and fast corners with the top's constraints and
-                    propagated clocks. A load net without parasitics fails.
+                    propagated clocks. ``constraints/cvb_flat.sdc`` then
+                    derates every level's SRAMs by 10%, the writer's cost
+                    SRAMs included. A load net without parasitics fails.
 budget correlation  the partition alone against its own constraints (setup at
                     the slow corner, hold at the fast corner), against the worst
                     flat path through the same instance pin

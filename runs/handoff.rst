@@ -103,7 +103,10 @@ The summary of ``scripts/flat_timing.tcl`` holds setup and hold alone, so
 the hand-off adds ``scripts/flat_limits.tcl``, which reads the same inputs
 and constraints and fails on any pin over its slew or capacitance limit.
 The flat timing itself is copied from the ``make checks`` of the same
-release run, not run again.
+release run, not run again. From ``6902825`` every flat script derates
+every level's SRAMs by 10%; the hand-offs of all three releases were built
+again at that commit (``runs/flat-sram-derate.rst``), and release 1.0's
+summary above came out the same.
 
 Bad inputs
 ----------
